@@ -1,0 +1,567 @@
+Weta-TGX design plan
+====================
+
+Weta-TGX is the eight-port storage traffic generator and checker of the SSD
+production-test ASIC. Eight copies of one port partition (``tgx_port``) sit
+in a row along the north edge, one per drive, and the top level
+(``weta_tgx``) holds the APB3 register port, the shared tag pool, the
+tag-context store, the mismatch logger and ten 256x128 SRAMs in the south
+band. It is built in ASAP7 at 800 MHz, about 208,000 standard cells as
+placed (8 x 24,000 in the partitions and 16,000 at the top). What is seen at
+the ports and registers is in the interface document; this plan gives the
+structure, the clocking, the floorplan and the budgets behind it.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Hardened
+     - Routing layers
+     - Supply pins
+   * - partition
+     - ``tgx_port``
+     - once, placed 8 times (``u_port0`` to ``u_port7``), all R0
+     - M1 to M5
+     - M5
+   * - top
+     - ``weta_tgx``
+     - yes
+     - M1 to M7
+     - M8 and M9 carry only supply
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - SDC clock
+     - Top port
+     - Partition port
+     - func period
+     - shift period
+     - Uncertainty setup / hold
+   * - ``core``
+     - ``clk_core``
+     - ``clk_core`` (a regional gate output)
+     - 1.25 ns
+     - 10 ns
+     - 40 / 10 ps
+   * - ``link0`` to ``link7``
+     - ``p<N>_link_clk``
+     - ``clk_link`` (SDC name ``link``)
+     - 4.0 ns
+     - 10 ns
+     - 120 / 10 ps
+   * - ``apb``
+     - ``clk_apb``
+     - none
+     - 10 ns
+     - 10 ns
+     - 300 / 10 ps
+
+All clocks are asynchronous to each other in both modes. In ``func`` the
+inputs ``test_mode`` and ``scan_en`` are 0. In ``shift`` every root runs at
+100 MHz, both are 1 by case analysis, the regional gates are held open
+through their test enable, and each chain stays in one clock domain, so no
+lockup latch is needed.
+
+Timing is signed off at SS (0.63 V, 100 C) for setup with 5% OCV, and at SS
+and FF for hold. The core clock is 1.25 ns with 40 ps of setup uncertainty,
+the link clocks 4.0 ns with 120 ps and apb 10 ns with 300 ps; hold
+uncertainty is 10 ps everywhere.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Level
+     - Job
+   * - ``tgx_link_side``
+     - partition
+     - link-domain stream registers, FIFO link ends, link idle detect, the
+       link reset and the core reset as seen in the link domain
+   * - ``tgx_afifo`` (2)
+     - partition
+     - asynchronous FIFOs of 8 entries of 72 bits, Gray pointers through
+       ``tgx_sync``; TX core to link, RX link to core
+   * - ``tgx_desc_engine``
+     - partition
+     - fetches descriptors, expands their loops and LBA strides into
+       commands, requests a tag with each command's context
+   * - ``tgx_frame_builder``
+     - partition
+     - sends each granted command as a frame: header, then payload beats
+       with counter and LFSR fields
+   * - ``tgx_rx_hold``
+     - partition
+     - receive hold buffer, ``HOLD_DEPTH`` entries of 72 bits (64 data, 2
+       frame markers, 6-bit beat index), in flops
+   * - ``tgx_checker``
+     - partition
+     - looks up the context of each received frame, regenerates the
+       expected beat and compares one beat per core cycle, queues mismatch
+       records, frees the tag
+   * - ``tgx_port_stats``
+     - partition
+     - per-port counters and the partition's registers behind ``reg_``
+   * - ``tgx_port``
+     - partition
+     - the partition: the units above, the core reset delay, the drained
+       condition and the boundary registers
+   * - ``tgx_apb_bridge``
+     - top
+     - APB3 slave in the apb domain, four-phase request and acknowledge
+       into the core domain with held data
+   * - ``tgx_regs``
+     - top
+     - global and per-port registers, interrupt status, address decode to
+       the partitions, the descriptor stores and the log
+   * - ``tgx_tag_pool``
+     - top
+     - 256-bit free map, owner port per tag, per-port tag limit and count,
+       one allocation and one free per cycle, tag return after a link reset
+   * - ``tgx_ctx``
+     - top
+     - context-store arbiter: writes at allocation, lookups from the
+       checkers, one SRAM access per cycle
+   * - ``tgx_desc_store``
+     - top
+     - one port's descriptor store: fetch and APB access to its SRAM
+   * - ``tgx_mlog``
+     - top
+     - arbitration of the eight record queues into the log store
+   * - ``tgx_gate_ctrl``
+     - top
+     - the ten regional gate enables, link reset and link idle
+       synchronizers, run and stop state, reset sequencing of the core domain
+   * - ``tgx_sram_256x128``
+     - both
+     - wrapper of ``fakeram_256x128``
+   * - ``tgx_icg``
+     - top
+     - wrapper of the ASAP7 ICG cell
+   * - ``tgx_sync``
+     - both
+     - two-flop synchronizer
+
+Partition boundary
+------------------
+
+Every partition port is driven by a flop or captured by a flop inside the
+partition, with at most buffers between, so that the partition's port
+budgets are simple. Requests and responses between a port and the top are
+one-cycle pulses with the payload valid in the same cycle. Each kind has at
+most one request outstanding per port: the port raises the next request of
+a kind only after the response to the previous one has arrived. The top
+keeps the port's gate open from the cycle it captures a request until the
+response has been captured by the port, so no pulse meets a stopped clock.
+
+.. list-table:: ``tgx_port`` ports (core domain unless stated)
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Meaning
+   * - ``clk_core``
+     - in
+     - 1
+     - gated core clock from the port's regional gate
+   * - ``clk_link``
+     - in
+     - 1
+     - link clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset request, already synchronized and pipelined at the top
+   * - ``link_rst_n``
+     - in
+     - 1
+     - raw link reset from the pin; synchronized inside
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - test controls
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2
+     - chain 0 core, chain 1 link
+   * - ``tx_valid``, ``tx_ready``, ``tx_data[63:0]``, ``tx_sof``, ``tx_eof``
+     - out, in, out, out, out
+     - 
+     - transmit stream, link domain
+   * - ``rx_valid``, ``rx_ready``, ``rx_data[63:0]``, ``rx_sof``, ``rx_eof``
+     - in, out, in, in, in
+     - 
+     - receive stream, link domain
+   * - ``desc_req``, ``desc_index[7:0]``
+     - out
+     - 
+     - descriptor fetch request
+   * - ``desc_ack``, ``desc_data[127:0]``
+     - in
+     - 
+     - descriptor fetch response
+   * - ``tag_req``, ``tag_ctx[127:0]``
+     - out
+     - 
+     - allocation request with the command's context
+   * - ``tag_grant``, ``tag_grant_tag[7:0]``
+     - in
+     - 
+     - allocation response
+   * - ``tag_free``, ``tag_free_tag[7:0]``
+     - out
+     - 
+     - free request
+   * - ``tag_free_ack``
+     - in
+     - 1
+     - free taken by the pool (applied or refused)
+   * - ``ctx_req``, ``ctx_tag[7:0]``
+     - out
+     - 
+     - context lookup request
+   * - ``ctx_ack``, ``ctx_owned``, ``ctx_data[127:0]``
+     - in
+     - 
+     - lookup response; ``ctx_owned`` is 1 when the tag is allocated to
+       this port
+   * - ``log_req``, ``log_record[127:0]``
+     - out
+     - 
+     - mismatch record handover (port number bits are 0; the top fills them)
+   * - ``log_ack``
+     - in
+     - 1
+     - record taken by the logger
+   * - ``reg_req``, ``reg_write``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``
+     - in
+     - 
+     - register access, byte offset within the port window
+   * - ``reg_ack``, ``reg_rdata[31:0]``
+     - out
+     - 
+     - register response
+   * - ``ctl_run``
+     - in
+     - 1
+     - level: the port may issue commands (run set and no stop pending)
+   * - ``ctl_start``
+     - in
+     - 1
+     - pulse: start the program at ``first``
+   * - ``ctl_quiescent``
+     - out
+     - 1
+     - the port is drained
+   * - ``ctl_done``
+     - out
+     - 1
+     - the program has issued its last command (no ``repeat``)
+   * - ``ctl_tags_held``
+     - out
+     - 9
+     - tags the port holds, for ``STATUS``
+   * - ``ctl_error``, ``ctl_mismatch``
+     - out
+     - 1
+     - pulses: a port error, a mismatching beat (for ``INT_STATUS``)
+   * - ``ctl_link_idle``
+     - out
+     - 1
+     - link domain: link side idle
+   * - ``time_now[31:0]``
+     - in
+     - 
+     - the top's cycle counter, delayed by a fixed pipeline
+
+The context written at allocation (``tag_ctx``, and the SRAM word of the
+tag) is ``{time[31:0], 11'b0, op, nlb[11:0], seed[31:0], lba[39:0]}``, with
+``lba`` in bits 39:0 and ``time`` in bits 127:96. The top writes its own
+``TIME`` value at the grant into bits 127:96, so the port sends 0 there.
+
+Drained condition
+~~~~~~~~~~~~~~~~~
+
+``ctl_quiescent`` is 1 when the port has no command pending or being
+expanded, holds no tag, has no descriptor fetch, allocation, lookup, free or
+record handover outstanding, its record queue, hold buffer and both FIFOs
+(as seen from the core side) are empty, and both streams are between
+frames. It is registered, and falls no later than the cycle in which the
+port raises any request. The top ignores ``ctl_quiescent`` and ``ctl_done``
+for 8 cycles after it sends ``ctl_start``, which covers the round trip.
+
+The link side reports idle on ``ctl_link_idle`` when both FIFOs are empty,
+no frame is in flight on either stream and ``ctl_quiescent``, synchronized
+into the link domain, is 1.
+
+Context lookup path
+~~~~~~~~~~~~~~~~~~~
+
+The lookup is the path that pipelining cannot relieve. Its stages, with the
+register of each at the end of its cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Register
+     - Where
+   * - 0
+     - checker's request register (``ctx_req``)
+     - partition
+   * - 1
+     - top input register of the port
+     - clock channel beside the partition
+   * - 2
+     - arbiter register (tag chosen, SRAM address and enable)
+     - south band, beside ``u_ctx_ram``
+   * - 3
+     - SRAM read (``u_ctx_ram`` output)
+     - south band
+   * - 4
+     - read data register with ownership flag
+     - beside ``u_ctx_ram``
+   * - 5
+     - return register of the port
+     - clock channel beside the partition
+   * - 6
+     - seed register in the checker (``ctx_ack``)
+     - partition
+
+That is 6 cycles without contention, for port 0 and port 7 alike, and leaves
+one for a repeater stage on the longest wire should placement need it. With
+all eight ports waiting, a lookup waits at most 15 arbiter cycles (alternation
+with allocations, round-robin over eight ports).
+
+Allocation follows the same path: the port's ``tag_req`` with its context,
+the top input register, and the arbiter. In the arbiter cycle that takes an
+allocation, the pool's registered find-first-free result names the tag, the
+context is written into the SRAM at that address, and the grant, owner and
+map update are registered together. The grant returns through the read-data
+stage and the return register, so ``tag_grant`` also arrives 6 cycles after
+``tag_req``.
+
+Tag pool
+~~~~~~~~
+
+The free map is 256 flops. Find-first-free runs as a two-level search:
+sixteen groups of sixteen bits give a group-nonempty vector and, for each
+group, the index of its first free bit; the first nonempty group then
+selects its index. The search result is registered every cycle from the
+map as updated, so an allocation uses the registered tag and the update
+(allocate one bit, free one bit, return one bit) closes in one core cycle. A
+free is applied only if the tag is allocated and owned by the freeing port;
+otherwise it is refused, counted in that port's ``FREE_ERRORS`` and the
+port's error interrupt is set. Frees are taken round-robin, one per cycle.
+The owner table is 256 entries of 3 bits, and each port's count of held tags
+is kept beside its limit.
+
+Descriptor fetch
+~~~~~~~~~~~~~~~~
+
+``desc_req`` is captured at the top in a register beside the partition, in
+front of descriptor store N. The store's SRAM is on the descriptor gate.
+When an APB access and a fetch meet, the fetch goes first. The data returns
+through an output register and the port's return register, so a fetch
+without contention takes 5 cycles.
+
+Mismatch records
+~~~~~~~~~~~~~~~~
+
+The checker pushes records into a 4-entry queue. The queue's head goes to
+the top by ``log_req``, and ``log_ack`` returns when ``tgx_mlog`` has written
+it into the log store (or counted it lost to a full log). ``tgx_mlog`` takes
+requests round-robin, alternating with APB reads of the log.
+
+Register access
+~~~~~~~~~~~~~~~
+
+``tgx_regs`` decodes each APB access that the bridge hands over. Port
+registers below offset 0x40 are held at the top. Offsets 0x40 and up are
+sent on ``reg_`` to the partition, which answers with ``reg_ack`` after a
+fixed latency; ``tgx_regs`` opens the port's gate for the access. The
+partition answers 0 on a read of an unlisted offset, and ``tgx_regs`` ends
+such an access with PSLVERR without sending it.
+
+Payload and checking
+--------------------
+
+The frame builder and the checker compute the same sector pattern (interface
+document, Payload pattern). Each keeps the 32-bit LFSR state and steps it
+once per beat, and reloads it from the seed and the sector's LBA at each
+sector start. The checker compares one 64-bit beat per core cycle from the
+hold buffer once the frame's context has arrived, so the hold buffer must
+cover the lookup and the FIFO crossing while beats keep arriving.
+
+The hold buffer is sized from that wait. A read frame's header enters the
+core side about 3 core cycles after it leaves the RX FIFO's link end; the
+lookup takes 6 more, and the checker starts on the next cycle. In those 10
+core cycles (3.2 link cycles) at most 4 beats arrive, and the FIFO's own 8
+entries and the synchronizer latency add a further burst of up to 8. A depth
+of 12 is the least that never lowers ``rx_ready`` at full rate; the plan sets
+``HOLD_DEPTH`` from the first synthesis within 12 to 24.
+
+Shortest full-rate frame
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The context store takes one access per core cycle and each command takes two.
+If every command's data frame is L beats long, eight ports at one beat per
+link cycle issue 8 / L commands per link cycle, that is 16 / L store accesses
+per 3.2 core cycles. That fits one access per cycle when L is at least 5
+beats. A mixed workload of writes and reads of n sectors sends, per pair of
+commands, 64n + 2 beats in each direction, which is above that bound for
+every n of 1 or more. The tag limit adds a second bound: a port with limit T
+sustains full rate only while the drive's response time is below T frame
+times (32 x 65 link cycles, 8.3 us, for one-sector commands at the reset
+limit).
+
+Resets
+------
+
+Each domain has its own reset. Every reset enters each domain that uses it
+through a ``tgx_sync`` two-flop synchronizer on both edges, because every
+receiving domain keeps running through another domain's reset and an
+asynchronous assertion there would reach ordinary flops inside their setup
+window. All other flops use the synchronized reset synchronously, since no
+ASAP7 scan flop has an asynchronous reset. ``test_mode`` forces every
+synchronized reset inactive.
+
+Core reset. ``tgx_gate_ctrl`` synchronizes ``rst_core_n`` and sends the
+result to every partition as ``core_rst_n`` through two pipeline registers.
+In each partition the link side synchronizes ``core_rst_n`` into the link
+domain and resets its FIFO end and stream registers with it, which lowers
+``rx_ready`` and ``tx_valid`` within 4 link cycles (12.8 core cycles) of
+the request. The partition's core logic is reset 16 core cycles after it
+sees ``core_rst_n`` low, and the top's core logic 16 cycles after the
+synchronizer, so no core flop behind a port is reset while the port can still
+take a beat. All ten gates are held open while the core reset or its delayed
+copy is asserted. The release follows the same path without the delay, and
+each FIFO end leaves reset only when both its domain's reset and the other
+domain's, as seen in its own domain, have been released.
+
+Link reset. The partition's link side synchronizes ``link_rst_n``; the core
+side synchronizes it as well, and ``tgx_gate_ctrl`` keeps its own copy in
+the ungated core domain. The top's copy opens the port's gate, blocks
+allocation for the port once its flush is seen complete, and starts the tag
+return. The port flushes as the interface document states, clears its held
+count, and raises ``ctl_quiescent``. The top then scans the owner table,
+one tag a cycle, freeing every tag the port owns, and finally clears run and
+stop pending.
+
+APB reset. The bridge's apb side starts with its request low and waits for
+the core side's busy level, synchronized into apb, to fall before it raises
+a request. The core side completes an access whose request falls early and
+drops its result. The apb side also synchronizes the core reset request;
+while it sees it, it ends every access with PSLVERR without raising a
+request, and it holds its read data register unreset so that an acknowledge
+that completes before the core reset always carries the data read.
+
+Regional clock gates and the trunk
+----------------------------------
+
+Ten ICGs of one size stand at the top, each behind ``tgx_icg``: one per
+partition (``u_gate_port0`` to ``u_gate_port7``), one for the eight
+descriptor stores (``u_gate_desc``) and one for the log store
+(``u_gate_log``). The tag-context store, the tag pool, the registers, the
+boundary registers and the gate control stay on the ungated trunk. The
+partitions hold about 94% of the core flops, so at least 85% are gated.
+
+A port's gate is open in every cycle in which any of these holds:
+
+- run is 1 and the port is not both drained (``ctl_quiescent`` as seen at
+  the top) and link idle (``ctl_link_idle`` synchronized into the top);
+- the core reset or its delayed copy is asserted, or the port's link reset
+  as seen at the top is asserted, or its flush or tag return is in progress;
+- a start was sent in the last 8 cycles;
+- a register access to the port or any request from or response for the
+  port is held in a top unit;
+- ``scan_en`` is 1 (the gate's test enable).
+
+The descriptor gate is open while any port's fetch or an APB access to a
+store is pending, and the log gate while a record write or an APB read of
+the log is pending. Each enable register sits in ``tgx_gate_ctrl`` near the
+die centre. Its path to a gate has one cycle less the difference between
+leaf and gate latency (about 0.78 ns at SS), and it is timed in every mode
+and corner with no exception.
+
+The trunk starts at the ``clk_core`` pin on the keep-out's north side at the
+die centre, rises to the clock channel between the partition row and the
+south band, and spans the full width as a balanced tree on M6 and M7 with a
+double-width, double-spacing rule.
+
+.. list-table:: Core clock budget at SS
+   :header-rows: 1
+
+   * - Stretch
+     - Budget
+   * - ``clk_core`` pin to each of the ten gate clock pins
+     - 230 ps, spread at most 20 ps
+   * - through the gate, which drives one identical buffer beside it
+     - about 30 ps; gate outputs spread at most 30 ps
+   * - gate output to every flop and SRAM clock pin of its region
+     - at most 250 ps
+   * - ``clk_core`` pin to every ungated top sink
+     - padded to the regions' mean
+   * - total insertion
+     - about 510 ps planned, 600 ps limit
+   * - skew over every core flop and SRAM clock pin
+     - at most 100 ps
+
+Link clocks go from their north pins straight into their partition, with at
+most 350 ps of insertion and 80 ps of skew inside it.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First estimate (set from the first synthesis)
+   * - partition
+     - about 72 x 90 um, for 58% utilization after scan, tree and repair
+   * - die
+     - about 660 x 220 um (3:1)
+   * - partition row
+     - abutting the north edge, port 0 at the west; vertical channels of
+       10 um (12 um at most)
+   * - drive port buffers
+     - at the north ends of the channels beside each partition and in the
+       die margins west of port 0 and east of port 7
+   * - clock channel
+     - about 12 um under the partition row: trunk, gates, the top's
+       repeaters and the boundary registers beside each partition
+   * - south band
+     - the rest, split at the centre by the PLL keep-out (45 x 35 um on the
+       south edge, no cells and no routing on M1 to M7)
+
+The SRAMs are 16.72 x 84 um with all pins on their west edge (M4).
+Descriptor store N (``u_desc_ram<N>``) stands in the south band under
+partition N, pins towards the logic that feeds it. The tag-context store
+(``u_ctx_ram``) stands west of the keep-out and the log store
+(``u_log_ram``) east of it, with the tag pool and the context arbiter between
+them above the keep-out. The APB bridge and registers stand at the west end
+beside their pins. Macros sit on the placement grid with halos that leave
+each SRAM's pin edge room for about five hold buffers per input.
+
+Power and Vt
+------------
+
+The top's grid runs M1 rails up to M9. M8 and M9 form the mesh fed from the
+chip's bumps, modelled as supply points on M9 under 16 um bump pads in a
+50 um checkerboard of VDD and VSS, with no bump over the keep-out. M6 straps
+over the partitions join their M5 supply pins. The 2% static drop limit is
+shared out as 1.5% at the top and 0.5% inside the partition; each SRAM
+counts 1.5 mW. Cells are LVT, with SLVT only where a path needs it and at
+most 35% of cells at each level and overall.
