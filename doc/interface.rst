@@ -236,10 +236,19 @@ block takes only the ``tag`` field of a received header; the other fields
 come from the command's context. The drive may answer commands in any order.
 
 A received frame that is longer or shorter than its command demands is a
-length error. A header whose tag is not held by the port is an ownership
-error. Both count as port errors, raise the port's error interrupt, and
-their beats are consumed and never compared. The tag of a length error is
-freed; the tag of an ownership error is not.
+length error. A header whose tag is not held by the port, or whose tag the
+port has already answered and not yet freed, is an ownership error. Both
+count as port errors, raise the port's error interrupt, and their beats are
+consumed and never compared. The tag of a length error is freed; the tag
+named by an ownership error is not, and a command whose response never
+arrives keeps its tag until the port's link reset.
+
+Payload beats are compared only while the frame markers are where the
+command expects them. The first beat with a misplaced marker ends the
+comparison of that frame and is not compared, and beats before it keep their
+mismatch counts. A ``sof`` inside a frame ends that frame as a short length
+error and starts a new frame. Beats outside any frame are dropped without
+a count.
 
 Payload pattern
 ---------------
@@ -311,8 +320,13 @@ A port runs a program of descriptors ``first`` to ``last`` of its store
 software stops the port. If ``last`` is below ``first`` the program runs
 ``first`` to 255 and then 0 to ``last``.
 
-Commands are issued in program order. Without ``wait`` a command is issued
-as soon as a tag can be had, so a read can reach the drive while an earlier
+Commands are issued in program order, and a command counts as issued when
+its tag is granted. Up to two granted commands wait for the transmit stream,
+and the next descriptor is fetched once the last command of the current one
+has been granted. ``PROG`` is read as the program runs: ``first`` at the
+start and at each wrap, ``last`` and ``repeat`` at the end of each
+descriptor. Without ``wait`` a command is issued as soon as a tag can be
+had, so a read can reach the drive while an earlier
 write to the same LBA is outstanding, and a drive that reorders may answer
 it with the old data. Set ``wait`` on the first descriptor that reads back
 what earlier descriptors wrote.
@@ -443,12 +457,14 @@ Word w of a 128-bit entry holds bits 32w+31 to 32w.
      - ``PSTATE``
      - RO
      - 0
-     - [7:0] index of the descriptor being expanded; [8] program done
+     - [7:0] index of the descriptor being expanded; [8] program done,
+       set when the program's last command is granted
    * - 0x48
      - ``STATS_CTRL``
      - WO
      - 
-     - [0] write 1 to clear every statistics counter of the port
+     - [0] write 1 to clear every statistics counter of the port and the
+       ``_HI`` holding register
    * - 0x50
      - ``CMDS``
      - RO
@@ -458,12 +474,13 @@ Word w of a 128-bit entry holds bits 32w+31 to 32w.
      - ``TX_BEATS_LO``, ``_HI``
      - RO
      - 0
-     - transmit beats, 48 bits ([15:0] of ``_HI``)
+     - transmit beats as they enter the transmit FIFO, 48 bits ([15:0] of
+       ``_HI``)
    * - 0x5C, 0x60
      - ``RX_BEATS_LO``, ``_HI``
      - RO
      - 0
-     - receive beats, 48 bits
+     - receive beats as they leave the receive FIFO, 48 bits
    * - 0x64
      - ``FRAMES``
      - RO
@@ -513,14 +530,16 @@ command has completed and the port is drained. A program without
 ``repeat`` ends the same way after its last command, and sets the port's
 program-done interrupt. A stop requested while run is 0 is ignored.
 
-A write of bit 0 and bit 1 together is a stop request only. A start that
+Commands granted before the stop request are still sent. A write of bit 0
+and bit 1 together is a stop request only. A start that
 arrives in the cycle in which hardware clears run takes effect after the
 clear, so the port starts again.
 
 Link reset needed is set by the core reset and cleared when the port's link
-reset is seen asserted. The link controller must abort every outstanding
-command of its drive when its link reset asserts, so that no response from
-before the core reset reaches the checker.
+reset is seen asserted. Until then ``p<N>_rx_ready`` stays 0, so a response
+to a command from before the core reset is never taken. The link controller
+must abort every outstanding command of its drive when its link reset
+asserts.
 
 Mismatch log
 ------------
@@ -600,8 +619,9 @@ Resets
 
 Core reset alone (``rst_core_n``). Every link side stops its streams first:
 ``p<N>_rx_ready`` and ``p<N>_tx_valid`` fall within 4 link cycles of the
-assertion, before any core logic is reset, and stay 0 until the core reset
-has been released and both FIFO ends are out of reset. A beat that
+assertion, before any core logic is reset. ``p<N>_tx_valid`` stays 0 until
+the core reset has been released and both FIFO ends are out of reset, and
+``p<N>_rx_ready`` until the port's link reset has also been seen. A beat that
 transferred before they fell is received, or sent whole. The core logic is
 reset 16 core cycles after the assertion is seen. Every register, tag,
 descriptor program, record queue and statistic of the core domain takes its
@@ -615,8 +635,8 @@ Link reset of port N alone. The port's link side is reset and its streams
 stop within 2 link cycles. The top opens the port's clock gate, the port
 discards the frame it is building, every command not yet sent, the frame it
 is checking, its hold buffer and both FIFOs, waits for its outstanding
-descriptor fetch, allocation, lookup, free and record handover to complete
-and drops their results, and then the pool takes back every tag that the
+descriptor fetch, allocation, lookup and free to complete and drops their
+results (records already queued still go to the log), and then the pool takes back every tag that the
 port holds, one a core cycle over all 256 tags. Run and stop pending are
 cleared when the return ends, without the program-done interrupt. Other
 ports are not disturbed.

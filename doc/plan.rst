@@ -90,8 +90,9 @@ Units
        link reset and the core reset as seen in the link domain
    * - ``tgx_afifo`` (2)
      - partition
-     - asynchronous FIFOs of 8 entries of 72 bits, Gray pointers through
-       ``tgx_sync``; TX core to link, RX link to core
+     - asynchronous FIFOs of 8 entries, Gray pointers through ``tgx_sync``;
+       TX core to link (66 bits: data and markers), RX link to core (72
+       bits: data, markers and beat index)
    * - ``tgx_desc_engine``
      - partition
      - fetches descriptors, expands their loops and LBA strides into
@@ -103,7 +104,8 @@ Units
    * - ``tgx_rx_hold``
      - partition
      - receive hold buffer, ``HOLD_DEPTH`` entries of 72 bits (64 data, 2
-       frame markers, 6-bit beat index), in flops
+       frame markers, 6-bit beat index), in flops; one of the entries is
+       the head register that the checker reads
    * - ``tgx_checker``
      - partition
      - looks up the context of each received frame, regenerates the
@@ -157,7 +159,10 @@ Partition boundary
 
 Every partition port is driven by a flop or captured by a flop inside the
 partition, with at most buffers between, so that the partition's port
-budgets are simple. Requests and responses between a port and the top are
+budgets are simple. The one exception is ``tx_ready``, which loads the
+transmit output register and reads the TX FIFO directly, because a
+registered ready cannot hold the beat stable and still send one beat per
+link cycle. That path has the 4 ns link period less the 1.6 ns budget. Requests and responses between a port and the top are
 one-cycle pulses with the payload valid in the same cycle. Each kind has at
 most one request outstanding per port: the port raises the next request of
 a kind only after the response to the previous one has arrived. The top

@@ -7,7 +7,6 @@ package tgx_model_pkg;
   localparam int TAGS = 256;
   localparam int DESCRIPTORS = 256;
   localparam int BEATS_PER_SECTOR = 64;
-  localparam int RECORD_QUEUE_DEPTH = 4;
   localparam int LOG_RECORDS = 256;
   localparam int TAG_LIMIT_RESET = 32;
 
@@ -158,7 +157,7 @@ package tgx_model_pkg;
     return bits[32 * word +: 32];
   endfunction
 
-  // Command i of a descriptor; the LBA wraps at 2^40.
+  // Command i of a descriptor, with the LBA wrapping at 2^40
   function automatic command_t descriptor_command(descriptor_t descriptor, int unsigned i, int index);
     command_t command;
     command.lba = descriptor.lba + 40'(i) * 40'(descriptor.stride);
@@ -203,8 +202,13 @@ package tgx_model_pkg;
   endfunction
 
   function automatic string command_text(command_t command);
-    return $sformatf("%s lba=%0h sectors=%0d seed=%08h desc=%0d cmd=%0d", command.op ? "read" : "write",
-                     command.lba, sectors(command), command.seed, command.descriptor, command.index);
+    string name;
+    if (command.op == OP_READ)
+      name = "read";
+    else
+      name = "write";
+    return $sformatf("%s lba=%0h sectors=%0d seed=%08h desc=%0d cmd=%0d", name, command.lba, sectors(command),
+                     command.seed, command.descriptor, command.index);
   endfunction
 
   // PAYLOAD PATTERN
@@ -266,11 +270,9 @@ package tgx_model_pkg;
     payload_stream payload;
     beats.delete();
     beats.push_back(command_header(command, tag));
-    if (command.op == OP_WRITE) begin
-      payload = new(command.seed, command.lba);
-      for (int k = 0; k < BEATS_PER_SECTOR * sectors(command); k++)
-        beats.push_back(payload.next());
-    end
+    payload = new(command.seed, command.lba);
+    for (int k = 1; k < tx_frame_beats(command); k++)
+      beats.push_back(payload.next());
   endfunction
 
   // Response frame as a drive that stores seeds per sector would return it.
@@ -278,11 +280,9 @@ package tgx_model_pkg;
     payload_stream payload;
     beats.delete();
     beats.push_back(command_header(command, tag));
-    if (command.op == OP_READ) begin
-      payload = new(command.seed, command.lba);
-      for (int k = 0; k < BEATS_PER_SECTOR * sectors(command); k++)
-        beats.push_back(payload.next());
-    end
+    payload = new(command.seed, command.lba);
+    for (int k = 1; k < rx_frame_beats(command); k++)
+      beats.push_back(payload.next());
   endfunction
 
   // PROGRAM EXPANSION
@@ -322,10 +322,6 @@ package tgx_model_pkg;
     endfunction
 
     // Descriptors run first to last, wrapping at 255, and again from first with repeat.
-    function int length();
-      return ((last - first) & 255) + 1;
-    endfunction
-
     function bit next(output command_t command);
       command = '0;
       if (finished)
@@ -343,19 +339,6 @@ package tgx_model_pkg;
         issued++;
       end
       return 1;
-    endfunction
-
-    // Commands of one pass of the program.
-    function longint unsigned pass_commands();
-      longint unsigned total;
-      int d;
-      total = 0;
-      d = first;
-      for (int k = 0; k < length(); k++) begin
-        total += longint'(store[d].count) + 1;
-        d = (d + 1) % DESCRIPTORS;
-      end
-      return total;
     endfunction
   endclass
 
@@ -503,13 +486,6 @@ package tgx_model_pkg;
     function int find_free();
       foreach (owner[t])
         if (owner[t] < 0)
-          return t;
-      return -1;
-    endfunction
-
-    function int find_held(int port);
-      foreach (owner[t])
-        if (owner[t] == port)
           return t;
       return -1;
     endfunction

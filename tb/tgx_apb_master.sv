@@ -1,0 +1,101 @@
+module tgx_apb_master (
+  input  logic        clk,
+  input  logic        rst_n,
+  output logic        psel,
+  output logic        penable,
+  output logic        pwrite,
+  output logic [16:0] paddr,
+  output logic [31:0] pwdata,
+  input  logic [31:0] prdata,
+  input  logic        pready,
+  input  logic        pslverr
+);
+  import tgx_tb_pkg::*;
+  timeunit 1ns;
+  timeprecision 1ps;
+
+  localparam int WAIT_LIMIT = 4000;   // apb cycles
+
+  // REQUEST FROM THE CALLER
+  bit          request = 1'b0;
+  bit          request_align;      // start at the next clock edge, not at once
+  bit          request_write;
+  logic [16:0] request_address;
+  logic [31:0] request_data;
+  logic [31:0] response_data;
+  bit          response_error;
+  bit          response_completed;
+  int          accesses;
+
+  initial begin
+    psel = 1'b0;
+    penable = 1'b0;
+    pwrite = 1'b0;
+    paddr = '0;
+    pwdata = '0;
+    accesses = 0;
+  end
+
+  // One access at a time. Its setup phase is driven from the moment of the request,
+  // so an access can be placed in the first cycle after a reset. An APB reset ends
+  // the access without a response, as the master itself would be reset.
+  always begin
+    wait (request);
+    if (request_align)
+      @(posedge clk);
+    response_data = '0;
+    response_error = 1'b0;
+    response_completed = 1'b0;
+    accesses++;
+    psel <= 1'b1;
+    penable <= 1'b0;
+    pwrite <= request_write;
+    paddr <= request_address;
+    pwdata <= request_data;
+
+    @(posedge clk);
+    if (rst_n) begin
+      penable <= 1'b1;
+      for (int waits = 0; waits < WAIT_LIMIT; waits++) begin
+        @(posedge clk);
+        if (!rst_n)
+          break;
+        if (pready) begin
+          response_data = prdata;
+          response_error = pslverr;
+          response_completed = 1'b1;
+          break;
+        end
+        if (waits == WAIT_LIMIT - 1)
+          fail($sformatf("APB access to %05h without PREADY", request_address));
+      end
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+    request = 1'b0;
+  end
+
+  task automatic run(input bit align, input bit write, input logic [16:0] address, input logic [31:0] data,
+                     output logic [31:0] read_data, output bit error, output bit completed);
+    request_align = align;
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request = 1'b1;
+    wait (!request);
+    read_data = response_data;
+    error = response_error;
+    completed = response_completed;
+  endtask
+
+  task automatic transfer(input bit write, input logic [16:0] address, input logic [31:0] data,
+                          output logic [31:0] read_data, output bit error, output bit completed);
+    run(1'b1, write, address, data, read_data, error, completed);
+  endtask
+
+  task automatic transfer_now(input bit write, input logic [16:0] address, input logic [31:0] data,
+                              output logic [31:0] read_data, output bit error, output bit completed);
+    run(1'b0, write, address, data, read_data, error, completed);
+  endtask
+
+endmodule
