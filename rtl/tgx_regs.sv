@@ -115,11 +115,15 @@ module tgx_regs (
     if (in_global) begin
       case (word_offset)
         6'd0, 6'd3, 6'd5, 6'd6:
-          decoded_kind = bus_write ? KIND_ERROR : KIND_LOCAL;
+          if (!bus_write)
+            decoded_kind = KIND_LOCAL;
         6'd1, 6'd2:
           decoded_kind = KIND_LOCAL;
         6'd4:
-          decoded_kind = bus_write ? KIND_LOCAL : KIND_ZERO;
+          if (bus_write)
+            decoded_kind = KIND_LOCAL;
+          else
+            decoded_kind = KIND_ZERO;
         default:
           decoded_kind = KIND_ERROR;
       endcase
@@ -128,24 +132,34 @@ module tgx_regs (
         6'd0:
           decoded_kind = KIND_LOCAL;
         6'd1, 6'd3:
-          decoded_kind = bus_write ? KIND_ERROR : KIND_LOCAL;
+          if (!bus_write)
+            decoded_kind = KIND_LOCAL;
         6'd2:
-          decoded_kind = bus_write ? KIND_LIMIT : KIND_LOCAL;
+          if (bus_write)
+            decoded_kind = KIND_LIMIT;
+          else
+            decoded_kind = KIND_LOCAL;
         6'd16:
           decoded_kind = KIND_REMOTE;
-        6'd17:
-          decoded_kind = bus_write ? KIND_ERROR : KIND_REMOTE;
+        6'd17, 6'd20, 6'd21, 6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29, 6'd30, 6'd31:
+          if (!bus_write)
+            decoded_kind = KIND_REMOTE;
         6'd18:
-          decoded_kind = bus_write ? KIND_REMOTE : KIND_ZERO;
-        6'd20, 6'd21, 6'd22, 6'd23, 6'd24, 6'd25, 6'd26, 6'd27, 6'd28, 6'd29, 6'd30, 6'd31:
-          decoded_kind = bus_write ? KIND_ERROR : KIND_REMOTE;
+          if (bus_write)
+            decoded_kind = KIND_REMOTE;
+          else
+            decoded_kind = KIND_ZERO;
         default:
           decoded_kind = KIND_ERROR;
       endcase
     end else if (in_desc) begin
-      decoded_kind = bus_write && bus_addr[3:2] != 2'd3 ? KIND_STAGE : KIND_DESC;
+      if (bus_write && bus_addr[3:2] != 2'd3)
+        decoded_kind = KIND_STAGE;
+      else
+        decoded_kind = KIND_DESC;
     end else if (in_log) begin
-      decoded_kind = bus_write ? KIND_ERROR : KIND_LOG;
+      if (!bus_write)
+        decoded_kind = KIND_LOG;
     end
   end
 
@@ -259,8 +273,13 @@ module tgx_regs (
   always_ff @(posedge clk) begin
     if (core_reset)
       staging <= '0;
-    else if (execute && kind == KIND_STAGE)
-      staging[32*bus_addr[3:2] +: 32] <= bus_wdata;
+    else if (execute && kind == KIND_STAGE) begin
+      case (bus_addr[3:2])
+        2'd0:    staging[31:0] <= bus_wdata;
+        2'd1:    staging[63:32] <= bus_wdata;
+        default: staging[95:64] <= bus_wdata;
+      endcase
+    end
   end
 
   assign desc_req = execute && kind == KIND_DESC ? 8'(1) << access_port : 8'h00;
