@@ -65,21 +65,21 @@ module tgx_desc_store (
   // It holds data only in the cycle after a read, when the SRAM output is valid.
   logic read_fetch;
   logic read_apb;
-  logic apb_issued;
+  logic apb_started;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_fetch <= 1'b0;
       read_apb <= 1'b0;
-      apb_issued <= 1'b0;
+      apb_started <= 1'b0;
       desc_ack <= 1'b0;
       apb_ack <= 1'b0;
     end else begin
       read_fetch <= fetch_valid;
       read_apb <= apb_take & !apb_write;
-      apb_issued <= apb_take;
+      apb_started <= apb_take;
       desc_ack <= read_fetch;
-      apb_ack <= apb_issued;
+      apb_ack <= apb_started;
     end
   end
 

@@ -158,7 +158,7 @@ module tgx_gate_ctrl (
 
     // RUN AND STOP
     // A start in the cycle that clears run is applied after the clear. The run level reaches the
-    // port one cycle after the start pulse, so a stopped program is reset before it may issue.
+    // port one cycle after the start pulse, so a stopped program is reset before it sends anything.
     assign guard_active = start_pending | guard != 4'd0;
     assign hardware_clear = phase == NORMAL && running && !guard_active && quiescent && (stopping || done);
     assign return_end = phase == RETURN && return_done[port];

@@ -118,7 +118,7 @@ module tgx_mlog (
   end
 
   // COUNTS
-  // A clear in the cycle a record is taken wins, and that record is neither stored nor counted.
+  // A clear in the cycle a record is taken wins, so that record is lost and not counted.
   always_ff @(posedge clk) begin
     if (core_reset | clear) begin
       log_count <= '0;
@@ -166,7 +166,10 @@ module tgx_mlog (
 
   // SRAM CYCLE
   // The record comes from the port's held entry, which stays until its acknowledge.
-  assign ram_write_data = {record_held[write_port][124:110], write_port, record_held[write_port][109:0]};
+  logic [124:0] write_record;
+
+  assign write_record = record_held[write_port];
+  assign ram_write_data = {write_record[124:110], write_port, write_record[109:0]};
 
   always_comb begin
     ack_port = '0;

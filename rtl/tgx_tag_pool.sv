@@ -184,21 +184,17 @@ module tgx_tag_pool (
       owner[grant_tag] <= grant_port;
   end
 
-  function automatic logic [2:0] owner_of(input logic [7:0] tag);
-    if (grant_valid && grant_tag == tag)
-      return grant_port;
-    return owner[tag];
-  endfunction
-
   // FREE CHECK
   // A tag still waiting in the apply stage reads as allocated, so a repeated free of it is refused here.
   logic       apply_valid;
   logic [2:0] apply_port;
   logic [7:0] apply_tag;
+  logic [2:0] checked_owner;
   logic       free_allowed;
 
+  assign checked_owner = grant_valid && grant_tag == check_free_tag ? grant_port : owner[check_free_tag];
   assign free_allowed = !free_map[check_free_tag]
-                      && owner_of(check_free_tag) == check_free_port
+                      && checked_owner == check_free_port
                       && !(apply_valid && apply_tag == check_free_tag);
 
   always_comb begin
@@ -231,9 +227,11 @@ module tgx_tag_pool (
   logic       return_valid;
   logic [2:0] return_port;
   logic [7:0] return_tag;
+  logic [2:0] scanned_owner;
   logic       scan_hit;
 
-  assign scan_hit = !free_map[scan_index] && owner_of(scan_index) == scan_port;
+  assign scanned_owner = grant_valid && grant_tag == scan_index ? grant_port : owner[scan_index];
+  assign scan_hit = !free_map[scan_index] && scanned_owner == scan_port;
   assign scan_start = return_request & ~return_done;
 
   always_ff @(posedge clk) begin
@@ -282,8 +280,8 @@ module tgx_tag_pool (
     for (int i = 0; i < 256; i++)
       candidate_one_hot[i] = ffs_group[i / 16] & ffs_index[i % 16];
 
-  assign apply_one_hot = 256'(apply_valid) << apply_tag;
-  assign return_one_hot = 256'(return_valid) << return_tag;
+  assign apply_one_hot = {256{apply_valid}} & (256'(1) << apply_tag);
+  assign return_one_hot = {256{return_valid}} & (256'(1) << return_tag);
   assign released_map = free_map | apply_one_hot | return_one_hot;
 
   always_ff @(posedge clk) begin
@@ -388,9 +386,9 @@ module tgx_tag_pool (
   always @(posedge clk) begin
     if (!core_reset) begin
       a_alloc_free_tag: assert (!alloc_take || (ffs_valid && free_map[ffs_tag]));
-      a_first_free: assert (ffs_valid ? (free_map & ((256'(1) << ffs_tag) - 256'(1))) == '0 && free_map[ffs_tag] : free_map == '0);
-      a_free_owned: assert (!apply_valid || (!free_map[apply_tag] && owner_of(apply_tag) == apply_port));
-      a_return_owned: assert (!return_valid || (!free_map[return_tag] && owner_of(return_tag) == return_port));
+      a_first_free: assert (ffs_valid ? (free_map & ((256'(1) << ffs_tag) - 256'(1))) == 256'(0) && free_map[ffs_tag] : free_map == 256'(0));
+      a_free_owned: assert (!apply_valid || (!free_map[apply_tag] && owner[apply_tag] == apply_port));
+      a_return_owned: assert (!return_valid || (!free_map[return_tag] && owner[return_tag] == return_port));
       a_release_distinct: assert (!(apply_valid && return_valid && apply_tag == return_tag));
     end
   end

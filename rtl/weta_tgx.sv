@@ -1267,4 +1267,5 @@ module weta_tgx (
     .return_request    (return_request),
     .return_done       (return_done)
   );
+
 endmodule
