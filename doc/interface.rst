@@ -351,7 +351,8 @@ Register map
 
 Addresses are byte addresses of 32-bit registers. An access to an address
 that is not listed, a write to a read-only register, and any access while
-the block's core side is in reset end with PSLVERR and have no effect.
+the block's core side is in reset end with PSLVERR and have no effect. A read
+of a write-only register returns 0 without an error.
 Reserved bits read 0. Every access takes wait states; software sees only
 the APB3 protocol.
 
@@ -367,7 +368,8 @@ the APB3 protocol.
    * - 0x08000 + 0x1000 * N
      - descriptor store N: descriptor d, word w at + 16 * d + 4 * w
    * - 0x10000 to 0x10FFF
-     - mismatch log: record r, word w at 0x10000 + 16 * r + 4 * w, read only
+     - mismatch log: record r, word w at 0x10000 + 16 * r + 4 * w, read only;
+       records not yet written read 0
 
 Word w of a 128-bit entry holds bits 32w+31 to 32w.
 
@@ -528,7 +530,7 @@ while link reset needed is 1, is ignored. Writing bit 1 requests a stop: the
 port issues no further command, and hardware clears run once every issued
 command has completed and the port is drained. A program without
 ``repeat`` ends the same way after its last command, and sets the port's
-program-done interrupt. A stop requested while run is 0 is ignored.
+program-done interrupt, also when a stop was requested as well. A stop requested while run is 0 is ignored.
 
 Commands granted before the stop request are still sent. A write of bit 0
 and bit 1 together is a stop request only. A start that
@@ -565,8 +567,9 @@ Each payload beat that differs from the pattern gives one 128-bit record:
      - ``TIME`` bits 14:0 when the beat was checked
 
 Records are written in arrival order from record 0 up. When 256 records are
-held, further records are lost and counted in ``LOG_STATUS``, and the log
-full interrupt is set. A port that finds its own record queue (4 records)
+held, further records are lost and counted in ``LOG_STATUS``. The log full
+interrupt is set when record 255 is written and again for every lost
+record. A port that finds its own record queue (4 records)
 full counts the record in ``DROPPED`` and goes on checking.
 
 Interrupts

@@ -163,9 +163,13 @@ budgets are simple. The one exception is ``tx_ready``, which loads the
 transmit output register and reads the TX FIFO directly, because a
 registered ready cannot hold the beat stable and still send one beat per
 link cycle. That path has the 4 ns link period less the 1.6 ns budget. Requests and responses between a port and the top are
-one-cycle pulses with the payload valid in the same cycle. Each kind has at
-most one request outstanding per port: the port raises the next request of
-a kind only after the response to the previous one has arrived. The top
+one-cycle pulses. A request's payload is held unchanged from its pulse until
+its response arrives, so the top captures it where it is cheapest. A
+response's payload is valid in its pulse cycle and 0 otherwise. Each kind has
+at most one request outstanding per port: the port raises the next request
+of a kind only after the response to the previous one has arrived. The top
+takes a request pulse only in a cycle after the port's clock has ticked, so a
+pulse is never taken twice. The top
 keeps the port's gate open from the cycle it captures a request until the
 response has been captured by the port, so no pulse meets a stopped clock.
 
@@ -293,7 +297,11 @@ response has been captured by the port, so no pulse meets a stopped clock.
 The context written at allocation (``tag_ctx``, and the SRAM word of the
 tag) is ``{time[31:0], 11'b0, op, nlb[11:0], seed[31:0], lba[39:0]}``, with
 ``lba`` in bits 39:0 and ``time`` in bits 127:96. The top writes its own
-``TIME`` value at the grant into bits 127:96, so the port sends 0 there.
+``TIME`` value at the grant into bits 127:96, so the port sends 0 there. The
+top also stores the owner port in the reserved bits 87:85 of the SRAM word,
+so that a lookup reads its ownership from the store instead of a third read
+port on the owner table. Ports see those bits as 0, and ``ctx_data`` is 0
+when ``ctx_owned`` is 0.
 
 Drained condition
 ~~~~~~~~~~~~~~~~~
@@ -378,8 +386,8 @@ Descriptor fetch
 ``desc_req`` is captured at the top in a register beside the partition, in
 front of descriptor store N. The store's SRAM is on the descriptor gate.
 When an APB access and a fetch meet, the fetch goes first. The data returns
-through an output register and the port's return register, so a fetch
-without contention takes 5 cycles.
+straight from the SRAM into the port's return register, so a fetch without
+contention takes 4 cycles.
 
 Mismatch records
 ~~~~~~~~~~~~~~~~
@@ -451,18 +459,27 @@ the request. The partition's core logic is reset 16 core cycles after it
 sees ``core_rst_n`` low, and the top's core logic 16 cycles after the
 synchronizer, so no core flop behind a port is reset while the port can still
 take a beat. All ten gates are held open while the core reset or its delayed
-copy is asserted. The release follows the same path without the delay, and
+copy is asserted, and for 16 cycles after the release, so every partition
+leaves reset on a running clock. The release follows the same path without the delay, and
 each FIFO end leaves reset only when both its domain's reset and the other
 domain's, as seen in its own domain, have been released.
 
 Link reset. The partition's link side synchronizes ``link_rst_n``; the core
 side synchronizes it as well, and ``tgx_gate_ctrl`` keeps its own copy in
-the ungated core domain. The top's copy opens the port's gate, blocks
-allocation for the port once its flush is seen complete, and starts the tag
-return. The port flushes as the interface document states, clears its held
-count, and raises ``ctl_quiescent``. The top then scans the owner table,
-one tag a cycle, freeing every tag the port owns, and finally clears run and
-stop pending.
+the ungated core domain. The sequence at the top is:
+
+- reset seen: the port's gate opens, link reset needed clears and ``ctl_run``
+  falls;
+- reset released, the port drained and nothing of the port held in a top
+  unit: the tag return starts and allocation for the port is blocked;
+- the return scans the owner table, one tag a cycle, freeing every tag the
+  port owns;
+- run and stop pending clear.
+
+A new link reset during the sequence restarts it. A start is ignored during
+the sequence. While the port flushes, an allocation it is still waiting for
+is answered with a grant that takes no tag, which the port drops, so a port
+at its tag limit cannot deadlock its own flush.
 
 APB reset. The bridge's apb side starts with its request low and waits for
 the core side's busy level, synchronized into apb, to fall before it raises

@@ -2,7 +2,7 @@
 module tgx_port
   import tgx_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 16
+  parameter int HOLD_DEPTH = 23
 ) (
   input  logic         clk_core,
   input  logic         clk_link,
