@@ -219,6 +219,11 @@ package tgx_model_pkg;
     return state == 32'h0 ? 32'h1 : state;
   endfunction
 
+  // Seed whose start state at this LBA is zero, so the state 1 replaces it
+  function automatic logic [31:0] zero_start_seed(logic [39:0] lba);
+    return lba[31:0] ^ {24'h000000, lba[39:32]};
+  endfunction
+
   function automatic logic [31:0] lfsr_step(logic [31:0] state);
     return {1'b0, state[31:1]} ^ (state[0] ? LFSR_TAPS : 32'h0);
   endfunction
@@ -386,6 +391,10 @@ package tgx_model_pkg;
       expected.mismatches += 32'(mismatches);
     endfunction
 
+    function void stray_sent(int beats);
+      expected.rx_beats += 48'(beats);
+    endfunction
+
     function void mismatch(logic [63:0] data, logic [39:0] lba, int beat, logic [7:0] tag);
       records.push_back(make_record(data, lba, beat, tag, port, 15'h0));
     endfunction
@@ -430,6 +439,10 @@ package tgx_model_pkg;
   function automatic bit same_record(record_t expected, record_t seen);
     return seen.data == expected.data && seen.lba == expected.lba && seen.beat == expected.beat
            && seen.tag == expected.tag && seen.port == expected.port;
+  endfunction
+
+  function automatic bit same_record_tag(record_t expected, record_t seen);
+    return seen.beat == expected.beat && seen.tag == expected.tag && seen.port == expected.port;
   endfunction
 
   // Record time must lie between two TIME reads that enclose the check.

@@ -90,6 +90,8 @@ module tgx_drive (
     entry.beats.push_back(header);
     entry.mismatches = 0;
     entry.port_error = 0;
+    entry.open_end = 0;
+    entry.stray = 0;
 
     if (command.op == OP_WRITE) begin
       control.store(command);
@@ -98,6 +100,11 @@ module tgx_drive (
         entry.port_error = 1;
         control.fault = FAULT_NONE;
       end
+      return entry;
+    end
+
+    if (control.header_only) begin
+      entry.port_error = 1;
       return entry;
     end
 
@@ -113,6 +120,8 @@ module tgx_drive (
       word = sent.next();
       if (control.fault == FAULT_CORRUPT && k == control.fault_beat)
         word = word ^ control.fault_mask;
+      if (control.corrupt_percent > 0 && $urandom_range(99) < control.corrupt_percent)
+        word = word ^ 64'h1;
       entry.beats.push_back(word);
       if (word != expected)
         entry.mismatches++;
@@ -127,6 +136,13 @@ module tgx_drive (
       end
       FAULT_SHORT: begin
         void'(entry.beats.pop_back());
+        entry.port_error = 1;
+        control.fault = FAULT_NONE;
+      end
+      FAULT_CUT: begin
+        while (entry.beats.size() > 1 + control.fault_beat)
+          void'(entry.beats.pop_back());
+        entry.open_end = 1;
         entry.port_error = 1;
         control.fault = FAULT_NONE;
       end
@@ -151,7 +167,9 @@ module tgx_drive (
   endfunction
 
   function automatic void finish_answer(response frame);
-    if (!control.core_abort) begin
+    if (!control.core_abort && frame.stray) begin
+      control.score.stray_sent(frame.beats.size());
+    end else if (!control.core_abort) begin
       control.score.response_sent(frame.beats.size(), frame.port_error, frame.mismatches);
       expect_records(frame);
     end
@@ -312,8 +330,8 @@ module tgx_drive (
     end else begin
       rx_valid <= 1'b1;
       rx_data <= rx_answer.beats[rx_beat];
-      rx_sof <= rx_beat == 0;
-      rx_eof <= rx_beat == rx_answer.beats.size() - 1;
+      rx_sof <= rx_beat == 0 && !rx_answer.stray;
+      rx_eof <= rx_beat == rx_answer.beats.size() - 1 && !rx_answer.open_end;
     end
   endtask
 
@@ -375,8 +393,15 @@ module tgx_drive (
           watch_transmit();
         end
 
+        // receive must keep up with full-rate frames
+        if (control.strict_rx_ready && core_rst_n && !control.core_abort && !rx_ready) begin
+          fail($sformatf("port %0d: rx_ready fell while every frame is at full-rate length", port));
+          control.strict_rx_ready = 0;
+        end
+
         drive_receive();
-        tx_ready <= control.tx_stall_percent == 0 || $urandom_range(99) >= control.tx_stall_percent;
+        tx_ready <= (control.tx_stall_percent == 0 || $urandom_range(99) >= control.tx_stall_percent)
+                    && (tx_valid || !control.ready_follows_valid);
 
         if (control.window_on) begin
           control.window_cycles++;

@@ -18,6 +18,8 @@ package tgx_tb_pkg;
     command_t    command;
     logic [7:0]  tag;
     bit          answer;         // answers an outstanding command and ends it
+    bit          open_end;       // last beat goes out without eof
+    bit          stray;          // beats outside any frame, neither sof nor eof
     bit          port_error;
     int          mismatches;
     longint      ready_cycle;
@@ -28,7 +30,8 @@ package tgx_tb_pkg;
     FAULT_NONE,
     FAULT_CORRUPT,               // flip bits of one payload beat
     FAULT_LONG,                  // one beat more than the command demands
-    FAULT_SHORT                  // one beat less
+    FAULT_SHORT,                 // one beat less
+    FAULT_CUT                    // stop after some payload beats without eof, the next frame follows
   } fault_t;
 
   // State of one drive model, shared between its module and the test sequences.
@@ -44,6 +47,10 @@ package tgx_tb_pkg;
     bit            hold;         // answer nothing, keep commands outstanding
     bit            keep_stale;   // go on answering through a core reset until the link reset
     bit            scramble_header;  // fill every header field but the tag with noise
+    bit            ready_follows_valid;  // raise tx_ready only in the cycle after tx_valid
+    bit            strict_rx_ready;  // every frame is at full-rate length, so rx_ready must stay 1
+    int            corrupt_percent;  // chance that a read payload beat has its bit 0 flipped
+    bit            header_only;  // answer every read with its header alone, a length error
 
     // expected commands
     program_model  prog;
@@ -116,6 +123,10 @@ package tgx_tb_pkg;
       hold = 0;
       keep_stale = 0;
       scramble_header = 0;
+      ready_follows_valid = 0;
+      strict_rx_ready = 0;
+      corrupt_percent = 0;
+      header_only = 0;
       fault = FAULT_NONE;
     endfunction
 
@@ -163,6 +174,8 @@ package tgx_tb_pkg;
     frame.command = command;
     frame.tag = tag;
     frame.answer = 0;
+    frame.open_end = 0;
+    frame.stray = 0;
     frame.port_error = 1;
     frame.mismatches = 0;
     frame.ready_cycle = 0;
@@ -171,6 +184,20 @@ package tgx_tb_pkg;
     for (int k = 1; k < length; k++)
       frame.beats.push_back(payload.next());
     return frame;
+  endfunction
+
+  function automatic response make_stray(int length);
+    response beats;
+    beats = new();
+    beats.answer = 0;
+    beats.open_end = 1;
+    beats.stray = 1;
+    beats.port_error = 0;
+    beats.mismatches = 0;
+    beats.ready_cycle = 0;
+    for (int k = 0; k < length; k++)
+      beats.beats.push_back({$urandom, $urandom});
+    return beats;
   endfunction
 
 endpackage

@@ -385,13 +385,17 @@ module weta_tgx_tb;
     expect_reg(REG_TAGS_FREE, 32'(count), 32'hFFFF_FFFF, "TAGS_FREE");
   endtask
 
+  bit tag_return_seen;   // STATUS showed the tag return while the last wait_port_ready polled
+
   // Link reset needed, run, stop pending and tag return all clear.
   task automatic wait_port_ready(input int port, input real limit_ns);
     logic [31:0] status;
     realtime     deadline;
     deadline = $realtime + limit_ns;
+    tag_return_seen = 0;
     forever begin
       read_port(port, PORT_STATUS, status);
+      tag_return_seen |= status[STATUS_TAG_RETURN];
       if ((status & 32'h0000_0033) == 0)
         break;
       if ($realtime > deadline) begin
@@ -480,9 +484,17 @@ module weta_tgx_tb;
     record = bits;
   endtask
 
-  // Log holds every record that no queue dropped; the first few are read and matched in order.
+  // Only word 3 of a record, which names its beat, tag, port and time.
+  task automatic read_record_tag(input int index, output record_t record);
+    logic [31:0] word;
+    read_reg(log_address(index, 3), word);
+    record = {word, 96'h0};
+  endtask
+
+  // Log holds every record that no queue dropped. The first few are read and matched in order,
+  // and up to scan_limit the rest by word 3 alone.
   task automatic check_log(input int read_limit, input logic [31:0] time_before, input logic [31:0] time_after,
-                           input bit exact);
+                           input bit exact, input int scan_limit = 0);
     logic [31:0] status;
     logic [31:0] value;
     record_t     record;
@@ -508,11 +520,15 @@ module weta_tgx_tb;
     if (longint'(stored + lost) != total || (exact && lost != 0))
       fail($sformatf("log holds %0d records and lost %0d, expected %0d in all", stored, lost, total));
 
-    for (int index = 0; index < stored && index < read_limit; index++) begin
-      read_record(index, record);
+    for (int index = 0; index < stored && (index < read_limit || index < scan_limit); index++) begin
+      if (index < read_limit)
+        read_record(index, record);
+      else
+        read_record_tag(index, record);
       found = -1;
       for (int k = cursor[record.port]; k < drives[record.port].score.records.size(); k++)
-        if (same_record(drives[record.port].score.records[k], record)) begin
+        if (index < read_limit ? same_record(drives[record.port].score.records[k], record)
+                               : same_record_tag(drives[record.port].score.records[k], record)) begin
           found = k;
           break;
         end
@@ -718,6 +734,10 @@ module weta_tgx_tb;
     logic [31:0] time_after;
     logic [31:0] value;
     record_t     record;
+    longint      base;
+
+    // port 7's drive raises tx_ready only after it has seen tx_valid
+    drives[7].ready_follows_valid = 1;
 
     // one short command from a closed gate
     #(400.0);
@@ -749,8 +769,37 @@ module weta_tgx_tb;
     expect_reg(REG_INT_STATUS, 32'h0000_009F, 32'hFFFF_FFFF, "INT_STATUS after single commands");
     write_reg(REG_INT_STATUS, 32'hFFFF_FFFF);
 
+    // Writes and reads on every port with a zero LFSR start in the second sector of a two-sector
+    // command and in the first sector of a one-sector command. One seed serves both because the
+    // LBA's top byte and its low byte differ by the same bits. Gaps in the receive stream let the
+    // checker wait at sector ends.
+    for (int port = 0; port < PORTS; port++) begin
+      region = 40'h3C_0000_0100 + 40'(port * 'h10);
+      region_seed = zero_start_seed(region + 40'd1);
+      drives[port].rx_gap_percent = 40;
+      load_descriptor(port, 40, make_descriptor(region, 2, OP_WRITE, 1'b0, region_seed, 1, 0));
+      load_descriptor(port, 41, make_descriptor(region + 40'h01_0000_0000, 1, OP_WRITE, 1'b0, region_seed, 1, 0));
+      load_descriptor(port, 42, make_descriptor(region, 4, OP_READ, 1'b1, region_seed, 1, 0));
+      load_descriptor(port, 43, make_descriptor(region + 40'h01_0000_0000, 1, OP_READ, 1'b0, region_seed, 1, 0));
+      set_program(port, 40, 43, 1'b0);
+      if (pattern_start(region_seed, region + 40'h01_0000_0000) != 32'h1)
+        fail("bench: the one-sector command does not start from a zero state");
+    end
+    for (int port = 0; port < PORTS; port++)
+      start_port(port);
+    for (int port = 0; port < PORTS; port++) begin
+      wait_stopped(port, 5000.0);
+      check_idle(port);
+      check_counts(port);
+    end
+    expect_reg(REG_INT_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF, "INT_STATUS after the zero-start programs");
+    write_reg(REG_INT_STATUS, 32'hFFFF_FFFF);
+    for (int port = 0; port < PORTS; port++)
+      drives[port].rx_gap_percent = 0;
+
     // wrapped program with waits and a slow drive, so the port idles between descriptors
     drives[5].set_latency(250, 0);
+    base = drives[5].commands_seen;
     load_descriptor(5, 254, make_descriptor(40'h00_0004_0000, 1, OP_WRITE, 1'b0, 32'h7777_0001, 2, 1));
     load_descriptor(5, 255, make_descriptor(40'h00_0004_0000, 2, OP_READ, 1'b1, 32'h7777_0001, 1, 0));
     load_descriptor(5, 0, make_descriptor(40'h00_0004_0010, 1, OP_WRITE, 1'b0, 32'h7777_0002, 1, 0));
@@ -764,8 +813,8 @@ module weta_tgx_tb;
     wait_stopped(5, 20000.0);
     check_idle(5);
     check_counts(5);
-    if (drives[5].commands_seen != 5)
-      fail($sformatf("port 5 sent %0d commands of a 5-command program", drives[5].commands_seen));
+    if (drives[5].commands_seen - base != 5)
+      fail($sformatf("port 5 sent %0d commands of a 5-command program", drives[5].commands_seen - base));
 
     // a region written as four 8-sector commands, read as one 32-sector command and as single sectors
     region = 40'h12_3456_7800;
@@ -808,7 +857,12 @@ module weta_tgx_tb;
     logic [31:0] time_before;
     logic [31:0] time_after;
     logic [31:0] status;
+    logic [39:0] region;
     int          stored;
+    longint      base [PORTS];
+    longint      dropped;
+    logic [31:0] streamed [4];
+    bit          streamed_valid [4];
 
     // stop with many reads outstanding
     write_port(2, PORT_TAG_LIMIT, 32'd16);
@@ -827,28 +881,89 @@ module weta_tgx_tb;
     expect_tags_free(TAGS);
     check_counts(2);
 
-    // stop during a burst of mismatches
+    // long descriptors stopped early, each with a single count bit from 8 to 15
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < PORTS; port++) begin
+        drives[port].set_latency(40, 0);
+        base[port] = drives[port].commands_seen;
+        region = 40'h00_0090_0000 + 40'(port * 'h10000);
+        load_descriptor(port, 9, make_descriptor(region, 1, OP_WRITE, 1'b0, 32'h9999_0000 + 32'(port),
+                                                 (1 << (8 + (port + 4 * round) % 8)) + 1, 1));
+        set_program(port, 9, 9, 1'b0);
+        start_port(port);
+      end
+      for (int port = 0; port < PORTS; port++)
+        wait_commands(port, base[port] + 4, 3000.0);
+      for (int port = 0; port < PORTS; port++)
+        stop_port(port);
+      for (int port = 0; port < PORTS; port++) begin
+        wait_stopped(port, 5000.0);
+        check_idle(port);
+        check_counts(port);
+        expect_port(port, PORT_PSTATE, 32'h9, 32'h1FF, "PSTATE after a stop inside a long descriptor");
+      end
+    end
+    expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after stops inside long descriptors");
+
+    // Mismatch bursts on every port at once, port 4 stopped inside its own. Even ports send wrong
+    // data in every beat and odd ports in some, with gaps, so the record queues run at every fill level.
     read_time(time_before);
-    write_port(4, PORT_TAG_LIMIT, 32'd8);
-    drives[4].tag_limit = 8;
-    drives[4].set_latency(20, 0);
-    for (int sector = 0; sector < 40; sector++)
-      drives[4].sector_seed[40'h00_0040_0000 + 40'(sector)] = 32'hFFFF_0000;
-    load_descriptor(4, 0, make_descriptor(40'h00_0040_0000, 1, OP_READ, 1'b0, 32'h4444_0000, 40, 1));
-    set_program(4, 0, 0, 1'b0);
-    start_port(4);
-    wait_answers(4, 3, 5000.0);
+    for (int port = 0; port < PORTS; port++) begin
+      region = 40'h00_0040_0000 + 40'(port * 'h1000);
+      write_port(port, PORT_TAG_LIMIT, 32'd8);
+      drives[port].tag_limit = 8;
+      drives[port].set_latency(20, 0);
+      drives[port].corrupt_percent = port % 2 == 0 ? 100 : 40 + 5 * port;
+      drives[port].rx_gap_percent = 30;
+      load_descriptor(port, 0, make_descriptor(region, 1, OP_READ, 1'b0, 32'h4444_0000 + 32'(port),
+                                               port == 4 ? 40 : 4, 1));
+      set_program(port, 0, 0, 1'b0);
+    end
+    base[4] = drives[4].answers_sent;
+    for (int port = 0; port < PORTS; port++)
+      start_port(port);
+
+    // log reads while records stream in, each compared with the final log later
+    for (int index = 0; index < 4; index++) begin
+      read_reg(REG_LOG_STATUS, status);
+      streamed_valid[index] = status[8:0] > 9'(index);
+      if (streamed_valid[index])
+        read_reg(log_address(index, index), streamed[index]);
+    end
+    wait_answers(4, base[4] + 3, 5000.0);
     stop_port(4);
-    wait_stopped(4, 10000.0);
-    check_idle(4);
+    for (int port = 0; port < PORTS; port++) begin
+      wait_stopped(port, 10000.0);
+      check_idle(port);
+    end
     read_time(time_after);
-    check_counts(4, 1'b1);
+    for (int port = 0; port < PORTS; port++) begin
+      drives[port].corrupt_percent = 0;
+      drives[port].rx_gap_percent = 0;
+    end
+
+    // eight ports find more wrong beats than the log's one record a cycle, so some queue overflows
+    dropped = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      check_counts(port, 1'b1);
+      dropped += drives[port].score.expected.dropped;
+    end
+    if (dropped == 0)
+      fail("no record queue overflowed while eight ports checked wrong data");
     expect_tags_free(TAGS);
-    check_log(8, time_before, time_after, 1'b0);
+    check_log(48, time_before, time_after, 1'b0, LOG_RECORDS);
+    for (int index = 0; index < 4; index++)
+      if (streamed_valid[index]) begin
+        read_reg(log_address(index, index), value);
+        if (value != streamed[index])
+          fail($sformatf("log record %0d word %0d read %08h while records streamed in, %08h after", index, index,
+                         streamed[index], value));
+      end
     read_reg(REG_LOG_STATUS, status);
     stored = int'(status[8:0]);
-    expect_reg(REG_INT_STATUS, int_mismatch(4) | (stored == LOG_RECORDS ? INT_LOG_FULL : 32'h0),
-               32'hFFFF_FFFF, "INT_STATUS after the mismatch burst");
+    expect_reg(REG_INT_STATUS, 32'h00FF_0000 | (32'h0000_00FF & ~int_done(4))
+               | (stored == LOG_RECORDS ? INT_LOG_FULL : 32'h0), 32'hFFFF_FFFF,
+               "INT_STATUS after the mismatch bursts");
     if (stored == LOG_RECORDS) begin
       write_reg(REG_INT_ENABLE, INT_LOG_FULL);
       expect_irq(1'b1, "log full enabled");
@@ -927,6 +1042,7 @@ module weta_tgx_tb;
     for (int port = 0; port < PORTS; port++) begin
       expect_port(port, PORT_STATUS, STATUS_RESET, 32'h01FF_0033, "STATUS after core reset");
       expect_port(port, PORT_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after core reset");
+      expect_port(port, PORT_PSTATE, 32'h0, 32'hFFFF_FFFF, "PSTATE after core reset");
     end
     expect_port(3, PORT_PROG, 32'h0, 32'hFFFF_FFFF, "PROG after core reset");
     expect_port(3, PORT_TAG_LIMIT, TAG_LIMIT_RESET, 32'hFFFF_FFFF, "TAG_LIMIT after core reset");
@@ -961,6 +1077,7 @@ module weta_tgx_tb;
   // LINK RESET ALONE
 
   task automatic test_link_reset();
+    realtime     deadline;
     logic [31:0] value;
     bit          error;
     bit          completed;
@@ -1020,8 +1137,25 @@ module weta_tgx_tb;
     if (!completed || error)
       fail($sformatf("start in the first apb cycle after a link reset: completed %0b PSLVERR %0b", completed, error));
     wait_port_ready(5, 3000.0);
+    if (!tag_return_seen)
+      fail("port 5 STATUS never showed the tag return after its link reset");
     expect_port(5, PORT_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL after a start during the tag return");
     restart_port(5);
+
+    // port 1 with its stream running, and again during its tag return
+    #(300.0);
+    link_reset(1, link_reset_ns(1));
+    deadline = $realtime + 3000.0;
+    do
+      read_port(1, PORT_STATUS, value);
+    while (!value[STATUS_TAG_RETURN] && $realtime < deadline);
+    if (!value[STATUS_TAG_RETURN])
+      fail("port 1 STATUS never showed the tag return after its link reset");
+    link_reset(1, link_reset_ns(1));
+    wait_port_ready(1, 3000.0);
+    if (!tag_return_seen)
+      fail("port 1 STATUS never showed the tag return after a link reset inside the previous return");
+    restart_port(1);
     #(1000.0);
     finish_streams(8'hFF);
     expect_tags_free(TAGS);
@@ -1070,6 +1204,11 @@ module weta_tgx_tb;
     expect_port(2, PORT_PORT_ERRORS, 32'd2, 32'hFFFF_FFFF, "PORT_ERRORS after two foreign tags");
     expect_port(2, PORT_MISMATCHES, 32'd0, 32'hFFFF_FFFF, "MISMATCHES after two foreign tags");
     expect_reg(REG_INT_STATUS, int_error(2), 32'hFFFF_FFFF, "INT_STATUS after foreign tags");
+
+    // beats outside any frame are taken and dropped
+    drives[2].injected.push_back(make_stray(3));
+    wait_injected(2);
+    expect_port(2, PORT_PORT_ERRORS, 32'd2, 32'hFFFF_FFFF, "PORT_ERRORS after beats outside a frame");
     write_reg(REG_INT_ENABLE, int_error(2));
     expect_irq(1'b1, "port error enabled");
 
@@ -1090,6 +1229,11 @@ module weta_tgx_tb;
     wait_stopped(2, 5000.0);
     check_idle(2);
     check_counts(2);
+
+    // a read answer of port 6 cut short by the next header
+    drives[6].set_fault(FAULT_CUT, 20, 64'h0);
+    drives[6].allow = 2;
+    wait_answers(6, 2, 3000.0);
     drives[6].hold = 0;
     wait_stopped(6, 5000.0);
     check_idle(6);
@@ -1134,7 +1278,7 @@ module weta_tgx_tb;
     check_counts(2);
 
     // the other ports saw nothing of it
-    write_reg(REG_INT_STATUS, int_error(2));
+    write_reg(REG_INT_STATUS, int_error(2) | int_error(6));
     expect_irq(1'b0, "port error cleared");
     finish_streams(others);
     expect_tags_free(TAGS);
@@ -1142,6 +1286,32 @@ module weta_tgx_tb;
     if ((status & 32'h01FF_FF00) != 0)
       fail($sformatf("INT_STATUS %08h after the error run, no error or mismatch expected", status));
     expect_reg(REG_LOG_STATUS, 32'h0, 32'hFFFF_FFFF, "LOG_STATUS after the error run");
+    write_reg(REG_INT_STATUS, 32'hFFFF_FFFF);
+
+    // Port 0 holds 200 reads and the drive answers each with its header alone. Those length
+    // errors arrive faster than their lookups, so the receive path fills and holds back the drive.
+    for (int port = 1; port < PORTS; port++) begin
+      write_port(port, PORT_TAG_LIMIT, 32'd8);
+      drives[port].tag_limit = 8;
+    end
+    write_port(0, PORT_TAG_LIMIT, 32'd200);
+    drives[0].tag_limit = 200;
+    drives[0].hold = 1;
+    drives[0].header_only = 1;
+    drives[0].reorder = 1;
+    base = drives[0].commands_seen;
+    load_descriptor(0, 20, make_descriptor(40'h00_00E0_0000, 1, OP_READ, 1'b0, 32'hE0E0_0000, 200, 1));
+    set_program(0, 20, 20, 1'b0);
+    start_port(0);
+    wait_commands(0, base + 200, 5000.0);
+    #(100.0);
+    expect_tags_free(TAGS - 200);
+    drives[0].hold = 0;
+    wait_stopped(0, 10000.0);
+    check_idle(0);
+    check_counts(0);
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, int_error(0) | int_done(0), 32'hFFFF_FFFF, "INT_STATUS after the length errors");
   endtask
 
   // APB RESET AND CORE RESET AGAINST ACCESSES
@@ -1163,7 +1333,7 @@ module weta_tgx_tb;
 
     // apb reset landing in each cycle of an access, then a write in the first cycle after it
     for (int step = 0; step < 8; step++) begin
-      pattern = int_done(3) | (32'h1_0000 << step);
+      pattern = int_done(3) | int_mismatch(step) | (32'h0000_FF00 & ~int_error(step));
       fork
         u_apb.transfer(1'b0, port_address(step, PORT_CMDS), 32'h0, value, error, completed);
         begin
@@ -1227,7 +1397,9 @@ module weta_tgx_tb;
   // ONE SILENT DRIVE
 
   task automatic test_silent();
-    int least;
+    int          least;
+    logic [39:0] region;
+    longint      base [PORTS];
     write_port(4, PORT_TAG_LIMIT, 32'd20);
     drives[4].tag_limit = 20;
     drives[4].hold = 1;
@@ -1245,6 +1417,63 @@ module weta_tgx_tb;
     finish_streams(8'hFF);
     expect_tags_free(TAGS);
     expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after the silent drive");
+
+    // every tag of the pool held, then all completions at once
+    write_port(4, PORT_TAG_LIMIT, TAG_LIMIT_RESET);
+    drives[4].tag_limit = TAG_LIMIT_RESET;
+    for (int port = 0; port < PORTS; port++) begin
+      region = 40'h00_00A0_0000 + 40'(port * 'h1000);
+      drives[port].hold = 1;
+      drives[port].reorder = 1;
+      drives[port].set_latency(1, 0);
+      base[port] = drives[port].commands_seen;
+      load_descriptor(port, 10, make_descriptor(region, 1, OP_WRITE, 1'b0, 32'hA0A0_0000 + 32'(port), 34, 1));
+      set_program(port, 10, 10, 1'b0);
+      start_port(port);
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_commands(port, base[port] + TAG_LIMIT_RESET, 12000.0);
+    #(200.0);
+    expect_tags_free(0);
+    for (int port = 0; port < PORTS; port++)
+      expect_port(port, PORT_STATUS, 32'h0020_0001, 32'h01FF_0003, "STATUS with every tag of the pool held");
+    for (int port = 0; port < PORTS; port++)
+      drives[port].hold = 0;
+    for (int port = 0; port < PORTS; port++) begin
+      wait_stopped(port, 5000.0);
+      check_idle(port);
+      check_counts(port);
+    end
+    expect_tags_free(TAGS);
+
+    // One held read per port, then reads that wait for it. Releasing the held answers together
+    // starts every port's tag ramp at once while the first read answers need their lookups.
+    for (int port = 0; port < PORTS; port++) begin
+      region = 40'h00_00A0_0000 + 40'(port * 'h1000);
+      drives[port].reorder = 0;
+      drives[port].hold = 1;
+      drives[port].set_latency(8, 0);
+      base[port] = drives[port].commands_seen;
+      load_descriptor(port, 11, make_descriptor(region, 1, OP_READ, 1'b0, 32'hA0A0_0000 + 32'(port), 1, 0));
+      load_descriptor(port, 12, make_descriptor(region, 1, OP_READ, 1'b1, 32'hA0A0_0000 + 32'(port), 34, 1));
+      set_program(port, 11, 12, 1'b0);
+      start_port(port);
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_commands(port, base[port] + 1, 3000.0);
+    #(100.0);
+    for (int port = 0; port < PORTS; port++) begin
+      drives[port].strict_rx_ready = 1;
+      drives[port].hold = 0;
+    end
+    for (int port = 0; port < PORTS; port++) begin
+      wait_stopped(port, 10000.0);
+      check_idle(port);
+      check_counts(port);
+      drives[port].strict_rx_ready = 0;
+    end
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF, "INT_STATUS after the tag bursts");
   endtask
 
   // REGISTER FILE, REORDERING DRIVE
@@ -1290,6 +1519,7 @@ module weta_tgx_tb;
       expect_port(port, PORT_CTRL, 32'h0, 32'hFFFF_FFFF, "CTRL");
       expect_port(port, PORT_TAG_LIMIT, TAG_LIMIT_RESET, 32'hFFFF_FFFF, "TAG_LIMIT");
       expect_port(port, PORT_PROG, 32'h0, 32'hFFFF_FFFF, "PROG");
+      expect_port(port, PORT_PSTATE, 32'h0, 32'hFFFF_FFFF, "PSTATE");
       if (port == 0 || port == 7) begin
         expect_port(port, PORT_STATUS, 32'h0, 32'hFFFF_FFF3, "STATUS");
         foreach (counters[k])
@@ -1492,7 +1722,7 @@ module weta_tgx_tb;
     logic [31:0] pattern;
     bit          error;
     bit          completed;
-    pattern = 32'h00FF_0000 & ~(32'h1_0000 << port);
+    pattern = 32'h00FF_FF00 & ~int_mismatch(port) & ~int_error(port);
     fork
       u_apb.transfer(1'b0, port_address(port, PORT_CMDS), 32'h0, value, error, completed);
       begin
@@ -1518,6 +1748,8 @@ module weta_tgx_tb;
     if (!completed || error)
       fail($sformatf("read in the first apb cycle after a link reset: completed %0b PSLVERR %0b", completed, error));
     wait_port_ready(port, 3000.0);
+    if (!tag_return_seen && !value[STATUS_TAG_RETURN])
+      fail($sformatf("port %0d STATUS never showed the tag return after its link reset", port));
     restart_port(port);
   endtask
 
