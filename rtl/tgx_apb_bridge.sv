@@ -65,9 +65,11 @@ module tgx_apb_bridge (
   assign apb_reset = !(apb_sync_n | test_mode);
   assign core_in_reset = !(core_sync_n | test_mode);
 
+  // The handshake keeps sampling through an apb reset, so that the first
+  // access after it sees a core side that is still finishing the old one.
   tgx_sync #(.WIDTH(2)) u_handshake_sync (
     .clk   (clk_apb),
-    .clear (apb_reset),
+    .clear (1'b0),
     .d     ({core_ack, core_busy}),
     .q     ({ack_seen, busy_seen})
   );
