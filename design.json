@@ -163,8 +163,7 @@
   "flow": {
     "config": "flow/weta_tgx/config.mk",
     "sdc": [
-      "constraints/weta_tgx.func.sdc",
-      "constraints/weta_tgx.shift.sdc"
+      "constraints/weta_tgx.func.sdc"
     ]
   },
   "goal": {

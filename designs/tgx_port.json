@@ -81,8 +81,7 @@
   "flow": {
     "config": "flow/tgx_port/config.mk",
     "sdc": [
-      "constraints/tgx_port.func.sdc",
-      "constraints/tgx_port.shift.sdc"
+      "constraints/tgx_port.func.sdc"
     ]
   },
   "goal": {

@@ -1,0 +1,244 @@
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
+
+# Four threads for every run, so that placements repeat exactly.
+NUM_CORES := 4
+# The platform sets DONT_USE_CELLS with '=', so only the command line can add
+# DFFHQx4: it has no scan twin.
+DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+BUILD := $(CURDIR)/build
+PORT := $(BUILD)/tgx_port
+TOP := $(BUILD)/weta_tgx
+PORT_RESULTS := $(PORT)/results/asap7/tgx_port/base
+TOP_RESULTS := $(TOP)/results/asap7/weta_tgx/base
+PORT_VIEWS := $(PORT)/views
+
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
+ORFS_PORT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tgx_port/config.mk WORK_HOME=$(PORT)
+ORFS_TOP_SYNTH = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/weta_tgx/config.mk WORK_HOME=$(TOP)
+ORFS_TOP = $(ORFS_TOP_SYNTH) TGX_PORT_VIEWS=$(PORT_VIEWS)
+OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
+TIMED = /usr/bin/time -f '%e s, %M kB' -a -o
+orfs_value = $$($(1) print-$(2) | sed -n 's/^$(2): //p')
+
+RTL := $(sort $(wildcard rtl/*.sv))
+LIB_TCL := $(wildcard flow/lib/*.tcl)
+
+.PHONY: all synth-port floorplan-port place-port report-port views-port \
+        synth-top floorplan-top place-top report-top \
+        check-floorplan check-floorplan-port check-floorplan-top check-floorplan-selftest \
+        early-port early-top eco-port eco-top ci-flow clean-port clean-top FORCE
+.DELETE_ON_ERROR:
+
+all: report-port report-top
+
+# STAGE SUMS
+# A stage runs again when the content of its inputs changes, not their time
+# stamps. Each sum covers the stage's own scripts, the previous stage's
+# database, the stage's section of the settings (the lines under
+# '# SYNTHESIS', '# FLOORPLAN', '# POWER' or '# PLACEMENT', and those above
+# the first section) and the thread count and cell list set here. The flow
+# writes the same database and constraints for the same inputs, so a stage
+# that runs again and changes nothing stops there.
+section = awk -v name='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3); next } section == "" || section == name' $(2)
+
+define stage_sum
+@mkdir -p $(@D)
+@{ echo '$(NUM_CORES) $(DONT_USE)'; $(call section,$(1),flow/common.mk $(2)); cat $(3) /dev/null; } | md5sum > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "$(notdir $(@D:/sums=)) $(basename $(@F)): inputs changed"; fi
+endef
+
+PORT_SETTINGS := flow/tgx_port/config.mk
+TOP_SETTINGS := flow/weta_tgx/config.mk
+VIEW_FILES := $(addprefix $(PORT_VIEWS)/,tgx_port.lef tgx_port_SS.lib tgx_port_TT.lib tgx_port_FF.lib)
+
+$(PORT)/sums/synth.md5: FORCE
+	$(call stage_sum,SYNTHESIS,$(PORT_SETTINGS),$(RTL) constraints/tgx_port.func.sdc)
+$(PORT)/sums/floorplan.md5: FORCE $(PORT_RESULTS)/1_synth.odb
+	$(call stage_sum,FLOORPLAN,$(PORT_SETTINGS),$(PORT_RESULTS)/1_synth.odb $(PORT_RESULTS)/1_synth.sdc $(LIB_TCL) $(addprefix flow/tgx_port/,setup.tcl floorplan.tcl scan.tcl))
+$(PORT)/sums/pdn.md5: FORCE $(PORT_RESULTS)/2_3_floorplan_tapcell.odb
+	$(call stage_sum,POWER,$(PORT_SETTINGS),$(PORT_RESULTS)/2_3_floorplan_tapcell.odb flow/tgx_port/pdn.tcl)
+$(PORT)/sums/place.md5: FORCE $(PORT_RESULTS)/2_floorplan.odb
+	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/2_floorplan.odb $(PORT_RESULTS)/2_floorplan.sdc flow/tgx_port/place.tcl)
+$(PORT)/sums/legal.md5: FORCE $(PORT_RESULTS)/3_3_place_gp.odb
+	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/3_3_place_gp.odb)
+$(PORT)/sums/views.md5: FORCE $(PORT_RESULTS)/3_5_place_dp.odb $(PORT_VIEWS)/abstract.sdc
+	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/3_5_place_dp.odb $(PORT_VIEWS)/abstract.sdc flow/lib/abstract.tcl flow/lib/load.tcl)
+$(PORT)/sums/report.md5: FORCE $(PORT_RESULTS)/3_3_place_gp.odb
+	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/3_3_place_gp.odb constraints/tgx_port.func.sdc flow/lib/report.tcl flow/lib/load.tcl flow/lib/image.py)
+
+$(TOP)/sums/synth.md5: FORCE
+	$(call stage_sum,SYNTHESIS,$(TOP_SETTINGS),$(RTL) constraints/weta_tgx.func.sdc flow/weta_tgx/synth.tcl)
+$(TOP)/sums/floorplan.md5: FORCE $(TOP_RESULTS)/1_2_yosys.v $(PORT_VIEWS)/tgx_port.lef
+	$(call stage_sum,FLOORPLAN,$(TOP_SETTINGS),$(TOP_RESULTS)/1_2_yosys.v $(TOP_RESULTS)/1_2_yosys.sdc $(VIEW_FILES) $(LIB_TCL) $(addprefix flow/weta_tgx/,setup.tcl floorplan.tcl scan.tcl))
+$(TOP)/sums/pdn.md5: FORCE $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
+	$(call stage_sum,POWER,$(TOP_SETTINGS),$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/weta_tgx/pdn.tcl)
+$(TOP)/sums/place.md5: FORCE $(TOP_RESULTS)/2_floorplan.odb
+	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/weta_tgx/place.tcl)
+$(TOP)/sums/legal.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb)
+$(TOP)/sums/report.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
+	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb constraints/weta_tgx.func.sdc flow/lib/report.tcl flow/lib/load.tcl flow/lib/image.py)
+
+# REPORTS
+# $(1) level folder, $(2) ORFS call, $(3) SDC, $(4) level, $(5) top routing
+# layer, $(6) database
+define synth_report
+	TGX_NETLIST=$< TGX_UTILIZATION=0.58 \
+	  TGX_LEFS="$(call orfs_value,$(2),TECH_LEF) $(call orfs_value,$(2),SC_LEF) $(call orfs_value,$(2),ADDITIONAL_LEFS)" \
+	  $(OPENROAD) flow/lib/synth_summary.tcl | sed -n '/^cells/,$$p' > $@
+	@cat $@
+endef
+
+define placed_report
+	@mkdir -p $(@D)
+	TGX_DB=$(6) TGX_SDC=$(3) TGX_OUT=$(@D) TGX_LEVEL=$(4) TGX_TOP_LAYER=$(5) \
+	  LIB_FILES="$(call orfs_value,$(2),LIB_FILES)" \
+	  $(TIMED) $(1)/times/report.txt $(OPENROAD) flow/lib/report.tcl > $(@D)/report.log 2>&1 \
+	  || { tail -20 $(@D)/report.log; exit 1; }
+	sed -n '/Final congestion report/,/^Total/p' $(@D)/report.log >> $@
+	DEF=$(@D)/placed.def PNG=$(@D)/placed.png \
+	  LEFS="$(call orfs_value,$(2),TECH_LEF) $(call orfs_value,$(2),SC_LEF) $(call orfs_value,$(2),ADDITIONAL_LEFS)" \
+	  klayout -zz -r flow/lib/image.py > $(@D)/image.log 2>&1
+	@cat $@
+	@echo "Picture: $(@D)/placed.png"
+endef
+
+# PARTITION
+# Yosys sees LVT alone, so that SLVT enters only where repair asks for it.
+$(PORT_RESULTS)/1_2_yosys.v: $(PORT)/sums/synth.md5
+	@mkdir -p $(PORT)/times
+	$(TIMED) $(PORT)/times/synth.txt $(ORFS_PORT) ASAP7_USE_VT=LVT do-yosys-canonicalize do-yosys
+
+$(PORT_RESULTS)/1_synth.odb: $(PORT_RESULTS)/1_2_yosys.v
+	$(TIMED) $(PORT)/times/synth.txt $(ORFS_PORT) do-1_synth
+
+$(PORT)/reports/synth.txt: $(PORT_RESULTS)/1_2_yosys.v flow/lib/synth_summary.tcl
+	@mkdir -p $(@D)
+	$(call synth_report,$(PORT),$(ORFS_PORT))
+
+$(PORT_RESULTS)/2_3_floorplan_tapcell.odb: $(PORT)/sums/floorplan.md5
+	$(TIMED) $(PORT)/times/floorplan.txt $(ORFS_PORT) do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(PORT_RESULTS)/2_floorplan.odb: $(PORT)/sums/pdn.md5
+	$(TIMED) $(PORT)/times/pdn.txt $(ORFS_PORT) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(PORT_RESULTS)/3_3_place_gp.odb: $(PORT)/sums/place.md5
+	$(TIMED) $(PORT)/times/place.txt $(ORFS_PORT) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Repair of slew and load, and legalization: the database that the checks,
+# the abstract and sign-off's early run read.
+$(PORT_RESULTS)/3_5_place_dp.odb: $(PORT)/sums/legal.md5
+	$(TIMED) $(PORT)/times/legalize.txt $(ORFS_PORT) do-3_4_place_resized do-3_5_place_dp
+
+$(PORT)/reports/placed.txt: $(PORT)/sums/report.md5
+	$(call placed_report,$(PORT),$(ORFS_PORT),constraints/tgx_port.func.sdc,partition,M5,$(PORT_RESULTS)/3_3_place_gp.odb)
+
+# Abstract of the placed partition for the top: one LEF, and Liberty written
+# in one session per corner from constraints without a driving cell, because
+# write_timing_model counts the clock port's driver into every arc.
+$(PORT_VIEWS)/abstract.sdc: constraints/tgx_port.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(PORT_VIEWS)/tgx_port.lef: $(PORT)/sums/views.md5
+	for corner in SS:WC TT:TC FF:BC; do \
+	  TGX_DB=$(PORT_RESULTS)/3_5_place_dp.odb TGX_SDC=$(PORT_VIEWS)/abstract.sdc TGX_OUT=$(PORT_VIEWS) TGX_CORNER=$${corner%:*} \
+	    LIB_FILES="$(call orfs_value,$(ORFS_PORT) CORNER=$${corner#*:},LIB_FILES)" \
+	    $(TIMED) $(PORT)/times/views.txt $(OPENROAD) flow/lib/abstract.tcl > $(PORT_VIEWS)/abstract_$${corner%:*}.log 2>&1 \
+	    || { tail -20 $(PORT_VIEWS)/abstract_$${corner%:*}.log; exit 1; }; \
+	done
+
+synth-port: $(PORT)/reports/synth.txt
+floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
+place-port: $(PORT_RESULTS)/3_5_place_dp.odb
+report-port: $(PORT)/reports/placed.txt
+views-port: $(PORT_VIEWS)/tgx_port.lef
+
+# TOP
+# The partition is a black box in synthesis. Its abstract is needed from the
+# database on, so the top's netlist becomes a database with the floorplan.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP)/sums/synth.md5
+	@mkdir -p $(TOP)/times
+	$(TIMED) $(TOP)/times/synth.txt $(ORFS_TOP_SYNTH) ASAP7_USE_VT=LVT do-yosys-canonicalize do-yosys
+
+$(TOP)/reports/synth.txt: $(TOP_RESULTS)/1_2_yosys.v flow/lib/synth_summary.tcl
+	@mkdir -p $(@D)
+	$(call synth_report,$(TOP),$(ORFS_TOP_SYNTH))
+
+$(TOP_RESULTS)/2_3_floorplan_tapcell.odb: $(TOP)/sums/floorplan.md5
+	$(TIMED) $(TOP)/times/floorplan.txt $(ORFS_TOP) do-1_synth do-2_1_floorplan do-2_2_floorplan_macro do-2_3_floorplan_tapcell
+
+$(TOP_RESULTS)/2_floorplan.odb: $(TOP)/sums/pdn.md5
+	$(TIMED) $(TOP)/times/pdn.txt $(ORFS_TOP) do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+
+$(TOP_RESULTS)/3_3_place_gp.odb: $(TOP)/sums/place.md5
+	$(TIMED) $(TOP)/times/place.txt $(ORFS_TOP) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+$(TOP_RESULTS)/3_5_place_dp.odb: $(TOP)/sums/legal.md5
+	$(TIMED) $(TOP)/times/legalize.txt $(ORFS_TOP) do-3_4_place_resized do-3_5_place_dp
+
+$(TOP)/reports/placed.txt: $(TOP)/sums/report.md5
+	$(call placed_report,$(TOP),$(ORFS_TOP),constraints/weta_tgx.func.sdc,top,M7,$(TOP_RESULTS)/3_3_place_gp.odb)
+
+synth-top: $(TOP)/reports/synth.txt
+floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
+place-top: $(TOP_RESULTS)/3_5_place_dp.odb
+report-top: $(TOP)/reports/placed.txt
+
+# ECO
+# One repair round on a level's latest database (placed for now), written
+# beside the flow's results as eco/eco.odb.
+ECO_FROM ?= 3_5_place_dp
+
+eco-port: $(PORT_RESULTS)/$(ECO_FROM).odb
+	@mkdir -p $(PORT)/eco
+	TGX_DB=$< TGX_SDC=constraints/tgx_port.func.sdc TGX_OUT=$(PORT)/eco \
+	  LIB_FILES="$(call orfs_value,$(ORFS_PORT),LIB_FILES)" \
+	  $(TIMED) $(PORT)/times/eco.txt $(OPENROAD) flow/tgx_port/eco.tcl > $(PORT)/eco/eco.log 2>&1 \
+	  || { tail -20 $(PORT)/eco/eco.log; exit 1; }
+	grep -A1 'worst slack\|tns' $(PORT)/eco/eco.log
+
+eco-top: $(TOP_RESULTS)/$(ECO_FROM).odb
+	@mkdir -p $(TOP)/eco
+	TGX_DB=$< TGX_SDC=constraints/weta_tgx.func.sdc TGX_OUT=$(TOP)/eco \
+	  LIB_FILES="$(call orfs_value,$(ORFS_TOP),LIB_FILES)" \
+	  $(TIMED) $(TOP)/times/eco.txt $(OPENROAD) flow/weta_tgx/eco.tcl > $(TOP)/eco/eco.log 2>&1 \
+	  || { tail -20 $(TOP)/eco/eco.log; exit 1; }
+	grep -A1 'worst slack\|tns' $(TOP)/eco/eco.log
+
+# CHECKS
+CHECK = $(OPENROAD) scripts/check_floorplan.tcl
+
+check-floorplan: check-floorplan-port check-floorplan-top
+
+check-floorplan-port: $(PORT_RESULTS)/3_5_place_dp.odb
+	TGX_LEVEL=partition TGX_DB=$< TGX_SETTINGS="flow/common.mk flow/tgx_port/config.mk" $(CHECK)
+
+check-floorplan-top: $(TOP_RESULTS)/3_5_place_dp.odb
+	TGX_LEVEL=top TGX_DB=$< TGX_SETTINGS="flow/common.mk flow/weta_tgx/config.mk" $(CHECK)
+
+# The check must refuse a settings file with a 14 um channel.
+check-floorplan-selftest:
+	@if TGX_LEVEL=settings TGX_SETTINGS="flow/common.mk tests/cases/wide_channel.mk" $(CHECK); then \
+	  echo "check_floorplan passed tests/cases/wide_channel.mk"; exit 1; \
+	else \
+	  echo "check_floorplan refused tests/cases/wide_channel.mk, as it must"; \
+	fi
+
+early-port: $(PORT_RESULTS)/3_5_place_dp.odb
+	signoff run signoff/tgx_port.toml --early $<
+
+early-top: $(TOP_RESULTS)/1_2_yosys.v
+	signoff run signoff/weta_tgx.toml --early $<
+
+ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top
+
+clean-port:
+	rm -rf $(PORT)
+
+clean-top:
+	rm -rf $(TOP)
+
+FORCE:

@@ -1,0 +1,49 @@
+include $(dir $(lastword $(MAKEFILE_LIST)))../common.mk
+
+export DESIGN_NAME = weta_tgx
+export DESIGN_NICKNAME = weta_tgx
+export TGX_BLOCK_DIR = $(TGX_FLOW)/weta_tgx
+export SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+# SYNTHESIS
+# The partition is a black box in synthesis, and its abstract joins from the
+# floorplan on.
+export SDC_FILE = $(TGX_ROOT)/constraints/weta_tgx.func.sdc
+export TGX_SDC = $(SDC_FILE)
+export SYNTH_BLACKBOXES = tgx_port
+export SYNTH_CANONICALIZE_TCL = $(TGX_BLOCK_DIR)/synth.tcl
+export ADDITIONAL_LEFS = $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(SRAM_LIB)
+ifneq ($(TGX_PORT_VIEWS),)
+export ADDITIONAL_LEFS += $(TGX_PORT_VIEWS)/tgx_port.lef
+export ADDITIONAL_LIBS += $(TGX_PORT_VIEWS)/tgx_port_$(subst WC,SS,$(subst BC,FF,$(subst TC,TT,$(CORNER)))).lib
+endif
+
+# FLOORPLAN
+# Eight partitions and seven channels fill the width between two margins that
+# hold the drive port buffers west of port 0 and east of port 7.
+export TOP_MARGIN = 5.184
+export TOP_HEIGHT = 220.320
+export TOP_WIDTH = $(shell awk "BEGIN { print 2 * $(TOP_MARGIN) + 8 * $(PORT_WIDTH) + 7 * $(PORT_CHANNEL) }")
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 1.080 1.080 $(shell awk "BEGIN { print $(TOP_WIDTH) - 1.080, $(TOP_HEIGHT) - 0.540 }")
+export MAX_ROUTING_LAYER = M7
+export MIN_CLK_ROUTING_LAYER = M4
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export FOOTPRINT_TCL = $(TGX_BLOCK_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(TGX_BLOCK_DIR)/scan.tcl
+
+# POWER
+export PDN_TCL = $(TGX_BLOCK_DIR)/pdn.tcl
+
+# PLACEMENT
+# The top's congestion comes from the buses that meet at the centre, not
+# from cell density, so routability-driven inflation only loops here.
+export PLACE_DENSITY = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TGX_BLOCK_DIR)/place.tcl
+
+# CLOCK TREE
+export POST_CTS_TCL = $(TGX_BLOCK_DIR)/clock.tcl

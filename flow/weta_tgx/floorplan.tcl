@@ -1,0 +1,110 @@
+source $::env(TGX_BLOCK_DIR)/setup.tcl
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_width [expr {[$die xMax] / double($dbu)}]
+set die_height [expr {[$die yMax] / double($dbu)}]
+set centre [expr {$die_width / 2}]
+
+set port_width $::env(PORT_WIDTH)
+set port_height $::env(PORT_HEIGHT)
+set port_pitch [expr {$port_width + $::env(PORT_CHANNEL)}]
+set margin $::env(TOP_MARGIN)
+
+# PARTITION ROW
+# Port N at the west, all R0, abutting the north edge.
+set row_bottom [expr {$die_height - $port_height}]
+foreach inst [instances_of tgx_port] {
+  regexp {u_port([0-9]+)$} [$inst getName] -> port
+  set x [expr {$margin + $port * $port_pitch}]
+  place_block $inst $x $row_bottom R0
+}
+
+# PLL KEEP-OUT
+# No cells and no routing on M1 to M7 in 45 x 35 um at the centre of the south
+# edge, widened to the site grid. Global placement leaves cells up to a micron
+# into a blockage until they are legalized, so the placement blockage and the
+# cut rows reach 2.16 um further.
+lassign $::keepout_size keepout_width keepout_height
+set keepout [list \
+  [snap_down [expr {$centre - $keepout_width / 2}] 0.054] 0.0 \
+  [snap_up [expr {$centre + $keepout_width / 2}] 0.054] [snap_up $keepout_height 0.27]]
+lassign $keepout keepout_x0 keepout_y0 keepout_x1 keepout_y1
+set box [lmap value $keepout {expr {round($value * $dbu)}}]
+foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+  odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] {*}$box
+}
+set placement_box [list [expr {[lindex $box 0] - 2160}] 0 [expr {[lindex $box 2] + 2160}] [expr {[lindex $box 3] + 2160}]]
+odb::dbBlockage_create $block {*}$placement_box
+cut_rows_around {*}$placement_box
+
+# SRAMS
+# One row of SRAMs standing on the south edge, so that the band between them
+# and the partitions stays open for the boundary registers and the buses to
+# the centre. Their y is on the 2.16 um grid, so that the M4 pins sit on
+# tracks. The tag-context store stands west of the keep-out and the log
+# store east of it, both with their pin edge towards the tag pool and
+# context arbiter above the keep-out, 10.8 um away from it so that pins
+# level with the keep-out can escape north. Descriptor store N stands under
+# partition N with its pins to the west, where its own logic goes. The two
+# nearest the centre step aside for the context and log stores.
+lassign [master_size fakeram_256x128] sram_width sram_height
+set sram_bottom 2.16
+set escape 10.8
+set gap_back 2.16
+
+set ctx_x1 [expr {$keepout_x0 - $escape}]
+set ctx_x0 [snap_down [expr {$ctx_x1 - $sram_width}] 0.054]
+set log_x0 [snap_up [expr {$keepout_x1 + $escape}] 0.054]
+set log_x1 [expr {$log_x0 + $sram_width}]
+
+foreach inst [instances_of fakeram_256x128] {
+  set name [$inst getName]
+  if {[string match u_ctx_ram* $name]} {
+    place_block $inst $ctx_x0 $sram_bottom MY
+  } elseif {[string match u_log_ram* $name]} {
+    place_block $inst $log_x0 $sram_bottom R0
+  } elseif {[regexp {^u_desc_ram([0-9]+)} $name -> port]} {
+    set x [expr {$margin + $port * $port_pitch + ($port_width - $sram_width) / 2}]
+    if {$x + $sram_width > $ctx_x0 - $gap_back && $x < $centre} {
+      set x [expr {$ctx_x0 - $gap_back - $sram_width}]
+    }
+    if {$x < $log_x1 + $escape && $x >= $centre} {
+      set x [expr {$log_x1 + $escape}]
+    }
+    place_block $inst [snap_down $x 0.054] $sram_bottom R0
+  } else {
+    error "SRAM $name has no place in the floorplan"
+  }
+}
+
+# DRIVE PORTS
+# Over their own partition and half of each channel beside it, on M7, in the
+# partition's own pin order, so that each port's wires drop straight down.
+foreach inst [instances_of tgx_port] {
+  regexp {u_port([0-9]+)$} [$inst getName] -> port
+  set x0 [expr {$margin + $port * $port_pitch - $::env(PORT_CHANNEL) / 2 + 0.6}]
+  set x1 [expr {$x0 + $port_pitch - 1.2}]
+  set middle [expr {$margin + $port * $port_pitch + $port_width / 2}]
+  place_pin_row [ports_in_order "p${port}_link_rst_n p${port}_tx_*"] north M7 $x0 [expr {$middle - 0.6}]
+  place_pin_row p${port}_link_clk north M7 [expr {$middle - 0.04}] [expr {$middle + 0.04}]
+  place_pin_row [ports_in_order "p${port}_rx_*"] north M7 [expr {$middle + 0.6}] $x1
+}
+
+# WEST EDGE
+# Scan and reset low, the register port above them, all in the south band
+# beside the APB bridge and the registers.
+set west_pins [ports_in_order {scan_in* scan_out* scan_en test_mode rst_core_n rst_apb_n clk_apb apb_* irq}]
+place_pin_row $west_pins west M4 2.0 [expr {$row_bottom - $::channel_height}]
+
+# CORE CLOCK
+# The PLL output arrives by abutment on the keep-out's north side, at its
+# centre, on M7 where the trunk rises to the clock channel.
+set clock_layer [[ord::get_db_tech] findLayer M7]
+set clock_length [expr {4 * [$clock_layer getPitch] / double($dbu)}]
+set clock_x [nearest_track M7 $centre]
+place_pin -pin_name clk_core -layer M7 -location [list $clock_x [expr {$keepout_y1 + $clock_length / 2}]] \
+  -pin_size [list [expr {[$clock_layer getWidth] / double($dbu)}] $clock_length]
+
+check_all_pins_placed
