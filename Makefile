@@ -28,7 +28,7 @@ LIB_TCL := $(wildcard flow/lib/*.tcl)
 .PHONY: all synth-port floorplan-port place-port report-port views-port \
         synth-top floorplan-top place-top report-top \
         check-floorplan check-floorplan-port check-floorplan-top check-floorplan-selftest \
-        early-port early-top eco-port eco-top ci-flow clean-port clean-top FORCE
+        early-port early-top eco-port eco-top ci-flow ci ci-flow-step clean-port clean-top FORCE
 .DELETE_ON_ERROR:
 
 all: report-port report-top
@@ -234,6 +234,33 @@ early-top: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/weta_tgx.toml --early $<
 
 ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top
+
+# CONTINUOUS INTEGRATION
+# The function checks of both levels run beside the partition's flow. Each
+# step's output is in build/ci, and a failed step prints its tail.
+CI_STEPS := signoff-weta_tgx signoff-tgx_port flow
+
+ci-signoff-%:
+	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci_$*
+
+ci-flow-step: ci-flow
+
+ci:
+	@mkdir -p build/ci
+	@for step in $(CI_STEPS); do \
+	  target=ci-$$step; [ $$step = flow ] && target=ci-flow-step; \
+	  { $(MAKE) --no-print-directory $$target > build/ci/$$step.log 2>&1; echo $$? > build/ci/$$step.status; } & \
+	done; wait; \
+	passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  if [ "$$(cat build/ci/$$step.status)" = 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; grep -h '^SIGNOFF\|^figures' build/ci/$$step.log; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step"; tail -30 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
 
 clean-port:
 	rm -rf $(PORT)

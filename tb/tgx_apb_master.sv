@@ -88,6 +88,39 @@ module tgx_apb_master (
     completed = response_completed;
   endtask
 
+  // Two accesses with no idle cycle between them: the second setup phase
+  // follows the first access phase at once, as APB3 allows.
+  task automatic transfer_pair(input bit write [2], input logic [16:0] address [2], input logic [31:0] data [2],
+                               output logic [31:0] read_data [2], output bit error [2], output bit completed [2]);
+    @(posedge clk);
+    for (int k = 0; k < 2; k++) begin
+      read_data[k] = '0;
+      error[k] = 1'b0;
+      completed[k] = 1'b0;
+      accesses++;
+      psel <= 1'b1;
+      penable <= 1'b0;
+      pwrite <= write[k];
+      paddr <= address[k];
+      pwdata <= data[k];
+      @(posedge clk);
+      penable <= 1'b1;
+      for (int waits = 0; waits < WAIT_LIMIT; waits++) begin
+        @(posedge clk);
+        if (pready) begin
+          read_data[k] = prdata;
+          error[k] = pslverr;
+          completed[k] = 1'b1;
+          break;
+        end
+      end
+      if (!completed[k])
+        fail($sformatf("APB access to %05h without PREADY", address[k]));
+    end
+    psel <= 1'b0;
+    penable <= 1'b0;
+  endtask
+
   task automatic transfer(input bit write, input logic [16:0] address, input logic [31:0] data,
                           output logic [31:0] read_data, output bit error, output bit completed);
     run(1'b1, write, address, data, read_data, error, completed);

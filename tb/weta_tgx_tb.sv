@@ -278,6 +278,32 @@ module weta_tgx_tb;
     repeat (count) @(posedge clk_apb);
   endtask
 
+  // Accesses follow each other after 0 to 3 idle apb cycles, so that a request
+  // meets the release of the previous handshake at every phase of it.
+  task automatic back_to_back_accesses(input logic [16:0] address, input logic [31:0] mask);
+    logic [31:0] patterns [4] = '{32'h5555_5555, 32'hAAAA_AAAA, 32'hFFFF_FFFF, 32'h0000_0000};
+    logic [31:0] values [2];
+    bit          errors [2];
+    bit          completions [2];
+    for (int gap = 0; gap < 4; gap++) begin
+      foreach (patterns[k]) begin
+        if (gap == 0) begin
+          u_apb.transfer_pair('{1'b1, 1'b0}, '{address, address}, '{patterns[k], 32'h0}, values, errors, completions);
+        end else begin
+          u_apb.transfer(1'b1, address, patterns[k], values[0], errors[0], completions[0]);
+          apb_cycles(gap - 1);
+          u_apb.transfer(1'b0, address, 32'h0, values[1], errors[1], completions[1]);
+        end
+        if (!completions[0] || errors[0] || !completions[1] || errors[1])
+          fail($sformatf("back-to-back accesses to %05h after %0d idle cycles did not complete cleanly",
+                         address, gap));
+        else if ((values[1] & mask) != (patterns[k] & mask))
+          fail($sformatf("back-to-back write of %08h to %05h after %0d idle cycles reads back %08h",
+                         patterns[k], address, gap, values[1]));
+      end
+    end
+  endtask
+
   // PROGRAMS
 
   task automatic load_descriptor(input int port, input int index, input descriptor_t descriptor);
@@ -1512,6 +1538,7 @@ module weta_tgx_tb;
     expect_reg(REG_INT_ENABLE, 32'h0, 32'hFFFF_FFFF, "INT_ENABLE");
     expect_reg(REG_LOG_STATUS, 32'h0, 32'hFFFF_FFFF, "LOG_STATUS");
     expect_reg(REG_TAGS_FREE, 32'd256, 32'hFFFF_FFFF, "TAGS_FREE");
+    back_to_back_accesses(REG_INT_ENABLE, 32'h01FF_FFFF);
     counters = '{PORT_FREE_ERRORS, PORT_PSTATE, PORT_CMDS, PORT_TX_BEATS_LO, PORT_TX_BEATS_HI, PORT_RX_BEATS_LO,
                  PORT_RX_BEATS_HI, PORT_FRAMES, PORT_MISMATCHES, PORT_DROPPED, PORT_PORT_ERRORS, PORT_LAT_SUM_LO,
                  PORT_LAT_SUM_HI, PORT_LAT_MAX};

@@ -1,0 +1,185 @@
+Weta-TGX design review
+======================
+
+The plan was reviewed before any design work by readers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported each fault with its failing case. A second round of
+cases followed on the revised plan. Every finding below is fixed in the
+plan or the interface document, and each names the bench run or flow run
+that covers it. Bench runs are named by their plusargs (``test=NAME``).
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - DR-1
+     - serious
+     - A start held the gate open only until the partition acknowledged,
+       while the link-idle flag seen at the top was up to 16 core cycles
+       stale. The gate closed again before the first descriptor fetch
+       returned, and the port hung with run set.
+     - The idle term closes the gate only while ``ctl_quiescent``, seen
+       directly in the core domain, is also set. A top unit holding a
+       request or response for a port keeps its gate open. A start holds it
+       for 8 cycles.
+     - ``test=start``: first fetch right after a start from a closed gate, a one-command program, gaps between descriptors
+   * - DR-2
+     - serious
+     - Run cleared at a frame boundary with reads outstanding closed the
+       gate, so returning frames were never checked and their tags stayed
+       owned. A record waiting behind a closed gate was written repeatedly.
+     - One drained condition defines ``ctl_quiescent``. A stop request
+       stops new commands, and hardware clears run only once the port is
+       drained.
+     - ``test=stop``: stop with reads outstanding and during mismatch bursts, repeated stop and start with ``TAGS_FREE`` back at 256
+   * - DR-3
+     - serious
+     - A core reset alone left the link side taking beats into a FIFO
+       whose reader was in reset, and reset only one pointer, so stale beats
+       went out without a start marker.
+     - Each FIFO end is reset by its own domain's reset or the other's, the
+       link side stops both streams before the core logic is reset, and
+       neither end is released until both were reset. Minimum reset lengths
+       cover the round trip.
+     - ``test=core_reset`` and ``test=resets`` (seeds 1 to 3): core reset alone in traffic at its minimum length, streams stopped within 4 link cycles, no stale beat
+   * - DR-4
+     - serious
+     - A port stopped with its gate closed and its drive power-cycled kept
+       stale receive entries and its tags, because the core-side copy of the
+       link reset ran on the stopped clock.
+     - The link reset is also synchronized into ``tgx_gate_ctrl`` on the
+       ungated clock and holds the port's gate open until the partition has
+       flushed. The tags then return one a cycle.
+     - ``test=link_reset``: a stopped port's link reset, restart with every tag back
+   * - DR-5
+     - serious
+     - A tag returned by a link reset and granted to another port could be
+       freed again by the first port's checker, after which its context was
+       overwritten by a third port.
+     - A free applies only to an allocated tag owned by the freeing port.
+       Other frees, and responses with a tag the port does not own, are
+       counted as port errors, raise the interrupt and are never compared.
+     - ``test=errors``: unallocated, foreign and twice-answered tags, a response after a link reset, other ports undisturbed
+   * - DR-6
+     - serious
+     - An APB reset during a long read let the restarted bridge take the old
+       acknowledge for the next write, which was then lost. A core reset
+       could turn an acknowledge into a pulse that completed a read with
+       reset values.
+     - Core busy and core reset are synchronized into apb. After its reset
+       the bridge waits for busy low. Accesses that meet a core reset end
+       with PSLVERR, and the read data register is not reset.
+     - ``test=apb_reset``: APB reset mid-access then a write, core reset mid-read, an access in the first cycle after each reset
+   * - DR-7
+     - serious
+     - One slow drive held most of the 256 tags under round-robin
+       allocation, and a silent drive took all of them and stopped every
+       port.
+     - Per-port tag limit, programmable, 32 after reset, sum at most 256.
+     - ``test=silent``: one drive silent while seven keep full rate, the silent port held at its limit
+   * - DR-8
+     - serious
+     - A region written as four 8-sector commands and read back as one
+       32-sector command mismatched from the second command on, because the
+       LFSR ran on across sectors.
+     - Each sector's payload is a function of seed, sector LBA and beat,
+       with the LFSR reloaded at every sector, shared by builder and checker.
+     - ``test=start``: four 8-sector writes read as one 32-sector read and as single sectors
+   * - DR-9
+     - minor
+     - A tag granted in the cycle another port's lookup took the store had
+       no slot for its context write, so a lookup could overtake it. A level
+       request through four register stages could be granted several times.
+     - A tag is granted only in the cycle its context write takes the
+       store, each port has one allocation outstanding, and waiting lookups
+       and allocations alternate.
+     - RTL assertions in ``tgx_ctx`` and ``tgx_tag_pool`` (one grant per request, grant only with the context write, no lookup before the write, frees only by the owner), active in every bench run
+   * - DR-10
+     - serious
+     - The 30 ps gate spread was budgeted at the gate inputs, but gates
+       driving a partition pin and an SRAM clock pin differ by 32 ps at
+       their outputs. The insertion stack left the gate out.
+     - The 30 ps is held at the gate outputs, the ten gates are of one size
+       and each drives one identical buffer, 20 ps at the gate inputs, and
+       the stack is 230 + 30 + 250 ps.
+     - trunk report at every corner (clock tree stage, not yet built)
+   * - DR-11
+     - serious
+     - A north strip of port buffers moved the partitions off the north
+       edge.
+     - Partitions abut the north edge; the drive ports' buffers sit at the
+       north ends of the channels and in the die margins.
+     - floorplan check in CI; sign-off early and electrical checks
+   * - DR-12
+     - minor
+     - 72 x 107 um for about 4,000 scan flops and 20,000 other cells gave
+       about 47% utilization, not 58%.
+     - The partition size is set from the first synthesis.
+     - first synthesis counts and the placed utilization (runs)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R2-1
+     - serious
+     - A link reset asserting just before a core edge reached the ungated
+       gate-enable register and the tag return logic through an
+       asynchronously asserting synchronizer, inside their setup window.
+       The enable could go metastable and the pool's flops could disagree.
+     - Every reset enters every domain through a two-flop synchronizer on
+       both edges. No flop of the block has an asynchronous reset.
+     - design rule, seen in the RTL (no asynchronous reset); the sign-off crossing check of the routed netlist is not run yet
+   * - R2-2
+     - serious
+     - A core reset asserting just after a link edge let the next link edge
+       still transfer a receive beat while the hold buffer was already in
+       reset.
+     - The core reset is synchronized into the link domain, where a
+       registered ``rx_ready`` falls. The core logic is reset 16 core
+       cycles later, which covers 4 link cycles, and the minimum core reset
+       length includes it.
+     - ``test=core_reset``: no beat accepted after the streams must stop; ``test=resets`` sweeps the assertion over a link period
+   * - R2-3
+     - serious
+     - A link reset returned tags that the frame builder and the next
+       command still used, so the drive got a frame without a start marker
+       and two commands could share a tag.
+     - The flush also discards the frame being built, every unsent command
+       and the pending allocation, and the port stops until software starts
+       it again.
+     - ``test=link_reset``: link reset mid-frame with commands queued, no frame without a start marker, tags back
+   * - R2-4
+     - serious
+     - After a core reset alone the drive answered old commands, and their
+       data was checked against new commands that had been granted the same
+       tags.
+     - After a core reset a port cannot be started until its link reset
+       has been seen, and the link controller must abort its drive's
+       outstanding commands on a link reset.
+     - ``test=core_reset``: the drive keeps its old commands, a start is refused until the link reset, no old response is compared
+   * - R2-5
+     - minor
+     - A read-back issued while the write to the same LBA was outstanding
+       could be served first by a reordering drive, which then correctly
+       returned the old data.
+     - Descriptor ``wait`` flag: the descriptor's first command waits until
+       every earlier command of the port has completed. Order is otherwise
+       free.
+     - ``test=regs``: a reordering drive with ``wait`` on the read-back descriptors, no mismatch

@@ -1,0 +1,51 @@
+Runs
+====
+
+One row per run that decided something. Slack is setup WNS at SS in
+``func``; hold is with ideal clocks until the tree is built. Overflow is the
+global router's total at the stage named. Areas are standard-cell area with
+taps aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `hold_depth_sizing <hold_depth_sizing.rst>`_
+     - 057877f
+     - partition
+     - synthesis, depths 16 to 24
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 3,108 to 3,501
+   * - `first_placement <first_placement.rst>`_
+     - 87bad5c
+     - partition
+     - global placement
+     - +154.2
+     - 0
+     - +4.7
+     - 0
+     - not run
+     - 3,748
+   * - `first_placement <first_placement.rst>`_
+     - 87bad5c
+     - top
+     - global placement
+     - +43.5
+     - 0
+     - +25.0
+     - 5,121
+     - not run
+     - 5,119

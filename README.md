@@ -1,0 +1,90 @@
+# Weta-TGX
+
+Weta-TGX is the eight-port storage traffic generator and checker of an SSD
+production-test ASIC. For each of eight drives it expands command
+descriptors into write and read frames, fills their payload with a
+seed-and-LBA pattern, and checks the data that the drive returns, one 64-bit
+beat per core cycle. Eight copies of one hardened port partition
+(`tgx_port`) sit along the north edge, and the top (`weta_tgx`) holds the
+APB3 register port, a 256-tag pool shared by all ports, the tag-context
+store, the mismatch logger and ten 256x128 SRAMs. It is built in ASAP7 with
+an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
+
+![Top level after global placement](runs/weta_tgx_placed.png)
+
+The block is **not signed off**. It has been carried through global
+placement at both levels; clock trees, routing and the full sign-off run are
+the next stage.
+
+## Targets and results
+
+Figures come from commit `87bad5c` and the runs named in `runs/`, with
+`HOLD_DEPTH = 23`. Placed timing is at SS with 5% OCV, scan flops, ideal
+clocks and estimated parasitics, so it is an estimate.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock, setup at SS, partition | 1.25 ns, WNS at least -62 ps at placement | +154.2 ps | [first placement](runs/first_placement.rst) |
+| Core clock, setup at SS, top | 1.25 ns, WNS at least -62 ps at placement | +43.5 ps | [first placement](runs/first_placement.rst) |
+| Hold at SS and FF | 0 ps | not measured (no clock tree yet) | open |
+| Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench, `+test=workload` |
+| Partition size | about 24,000 cells | 24,016 logic cells at synthesis, 25,317 placed | [hold buffer sizing](runs/hold_depth_sizing.rst) |
+| Top size | about 16,000 cells | 27,997 logic cells at synthesis, 35,326 placed | [first placement](runs/first_placement.rst) |
+| Partition utilization | 58% | 53.1% at placement (sized for 58% after tree and repair) | [first placement](runs/first_placement.rst) |
+| Channels between partitions | at most 12 um | 10.368 um | floorplan check |
+| Core insertion, skew, gate spread | 600 ps, 100 ps, 30 ps | not built | open |
+| Link insertion and skew | 350 ps, 80 ps | not built | open |
+| Gated core flops | at least 85% | about 84% (estimate, below) | open |
+| SLVT cells | at most 35% | 0% at placement | [first placement](runs/first_placement.rst) |
+| Static IR drop | 1.5% top, 0.5% partition | not run | open |
+| Mutants, top | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run --only mutants` |
+| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | `signoff run --only coverage` |
+
+Open items, each also in `signoff/pending` where the sign-off command
+judges it:
+
+- The top holds about 28,000 logic cells against the plan's 16,000. Most of
+  the excess is some 4,000 boundary flops that register the 85- to 128-bit
+  payloads beside each partition. The planned size is corrected to this
+  figure, not padded or cut.
+- The gated-flop share is estimated at 84.0%: 36,048 core flops in the
+  partitions (4,506 each, read from the placed partition) against about
+  6,850 ungated core flops at the top. The planned fix is to clock each
+  port's boundary registers at the top from that port's own regional gate.
+- Global routing of the top overflows by about 5,100 at placement, where the
+  eight ports' tag, lookup and log buses meet the pool and arbiter above the
+  keep-out.
+- One top-level mutant short of the bar (25 of 30). The survivors are listed
+  in `signoff/pending` with the reason each one is not seen at the ports.
+
+## Using it
+
+The tools are those of the machine: OpenROAD with its ORFS flow
+(`$FLOW_HOME`), Yosys with slang, Verilator, Icarus, KLayout, and `signoff`,
+the sign-off command, which is the project's sign-off and the only judge of
+SIGNOFF PASS.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the landing checks (the test command): `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan checks and `signoff run --early` at both levels |
+| `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
+| `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
+| `make check-floorplan` | holds the placed levels to the floorplan targets |
+
+`build/` holds every database and report and is never committed. Each
+stage runs again only when the content of its inputs changes.
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog of both levels, one module per file |
+| `tb/`, `model/` | the self-checking testbench `weta_tgx_tb` and its reference model |
+| `constraints/` | SDC by level and mode (`func`, `shift`) |
+| `flow/` | the Tcl flow: settings and stage scripts per level, shared procedures |
+| `scripts/` | the project's own checks |
+| `signoff/` | sign-off configuration per level, locked limits, open items |
+| `doc/` | design plan, interface, integration notes, design review |
+| `runs/` | run table and records |
+| `tests/cases/` | inputs that the project's checks must refuse |
