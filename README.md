@@ -67,7 +67,7 @@ SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command): `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan checks and `signoff run --early` at both levels |
+| `make ci` | the landing checks (the test command, about 6 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan checks and `signoff run --early` at both levels |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
 | `make check-floorplan` | holds the placed levels to the floorplan targets |
