@@ -49,3 +49,13 @@ taps aside.
      - 5,121
      - not run
      - 5,119
+   * - `placed_crossings <placed_crossings.rst>`_
+     - 20a26be
+     - both
+     - crossings and structure on the placed netlists
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

@@ -76,6 +76,14 @@ stage = "layout"
 reason = "the top's flops become scan flops after the floorplan, and chains 16 and 17 are stitched by location after a first placement"
 
 # CROSSINGS
+# Each partition synchronizes its own link reset, and its own run checks
+# that; at this level the raw pin ends at the partition's input.
+[[crossing]]
+scheme = "other"
+from = ["p*_link_rst_n"]
+to = ["u_port*.link_rst_n"]
+reason = "link reset into the partition, which synchronizes it in both of its domains"
+
 [[crossing]]
 scheme = "synchroniser"
 from = ["rst_core_n", "rst_apb_n", "p*_link_rst_n"]
@@ -83,18 +91,24 @@ reason = "raw resets from pins, each synchronized in every domain that uses it"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_gate_ctrl.g_port*.u_link_idle_sync.d"]
-reason = "each partition's link idle flag, a link-domain register inside the partition, synchronized into core by the gate control"
+from = ["u_port*.ctl_link_idle"]
+reason = "each partition's link idle flag, a link-domain register, synchronized into core by the gate control"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_bridge.apb_request", "u_bridge.core_ack", "u_bridge.core_busy", "u_bridge.u_irq_sync.d"]
+from = ["u_bridge.apb_request", "u_bridge.core_ack", "u_bridge.core_busy", "u_regs.irq_level"]
 reason = "the APB bridge's four-phase request and acknowledge, its busy level, and the interrupt level into apb"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_bridge.held_addr", "u_bridge.held_wdata", "u_bridge.held_write", "u_bridge.core_rdata", "u_bridge.core_error"]
 reason = "access and result words, held stable from before the request or acknowledge that qualifies them"
+
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "every register is a 32-bit word, so the byte offset selects nothing, and the bridge takes an access from its setup phase and ends it with PREADY, so PENABLE adds nothing for a compliant master"
 
 # POWER
 # Supply points on the M9 straps under the chip's 16 um bumps, a 50 um
