@@ -41,21 +41,33 @@ other domains stay consistent as described under `Resets`_.
    :header-rows: 1
 
    * - Reset
-     - Minimum assertion
-     - Why
+     - Core cycles
+     - Link cycles
+     - APB cycles
+     - What it must clear
    * - ``rst_core_n``
-     - 128 core cycles (160 ns)
-     - two-flop synchronizers and the 16-cycle delayed logic reset in the
-       core domain, the stop of all eight link sides (4 link cycles) and the
-       apb side seeing the reset and withdrawing a request (6 apb cycles)
+     - 128 (160 ns)
+     - 40
+     - 16
+     - the core synchronizers and the 16-cycle delayed logic reset, the stop
+       of all eight link sides (4 link cycles) and the apb side seeing the
+       reset and withdrawing a request (6 apb cycles)
    * - ``p<N>_link_rst_n``
-     - 16 link cycles (64 ns)
-     - link-side synchronizer (2 link cycles), the top seeing the reset and
-       opening the port's gate (6 core cycles), the partition's core-side
-       synchronizer (3 core cycles) and the FIFO flush
+     - 51 (64 ns)
+     - 16
+     - 
+     - the link-side synchronizer (2 link cycles), the top seeing the reset
+       and opening the port's gate (6 core cycles), the partition's
+       core-side synchronizer (3 core cycles) and the FIFO flush
    * - ``rst_apb_n``
-     - 4 apb cycles (40 ns)
-     - two-flop synchronizer and the apb-side request withdrawal
+     - 32 (40 ns)
+     - 
+     - 4
+     - the apb synchronizer and request withdrawal, and the core side
+       finishing an access in progress
+
+Each row is one duration, given in cycles of every clock that the reset
+must clear at the nominal periods above.
 
 Ports
 -----
