@@ -1,6 +1,7 @@
 // Context store arbiter: allocation writes and checker lookups, one SRAM access a cycle.
 module tgx_ctx (
   input  logic              clk,
+  input  logic [7:0]        port_clk,         // each port's gated clock, for its return registers
   input  logic              core_reset,
   input  logic [7:0]        port_tick,
 
@@ -110,15 +111,9 @@ module tgx_ctx (
       if (core_reset) begin
         lookup_valid <= 1'b0;
         alloc_valid <= 1'b0;
-        ack <= 1'b0;
-        owned <= 1'b0;
-        grant <= 1'b0;
       end else begin
         lookup_valid <= ctx_req[port] & port_tick[port];
         alloc_valid <= tag_req[port] & port_tick[port];
-        ack <= lookup_return[port];
-        owned <= lookup_return[port] & read_owned;
-        grant <= grant_return[port];
       end
     end
 
@@ -128,8 +123,22 @@ module tgx_ctx (
       alloc_context_held <= tag_ctx[port][84:0];
     end
 
+    // The return registers run on the port's gated clock. The hold on the SRAM stage opens the
+    // edge that loads a response, and the hold on the read data stage the edge that clears it.
+    always_ff @(posedge port_clk[port]) begin
+      if (core_reset) begin
+        ack <= 1'b0;
+        owned <= 1'b0;
+        grant <= 1'b0;
+      end else begin
+        ack <= lookup_return[port];
+        owned <= lookup_return[port] & read_owned;
+        grant <= grant_return[port];
+      end
+    end
+
     // Return data is valid only with its acknowledge.
-    always_ff @(posedge clk) begin
+    always_ff @(posedge port_clk[port]) begin
       data <= read_data & {117{lookup_return[port]}};
       grant_tag <= read_tag & {8{grant_return[port]}};
     end

@@ -1,6 +1,7 @@
 // Access logic in front of one port's descriptor SRAM: fetches from the port and register accesses.
 module tgx_desc_store (
   input  logic         clk,
+  input  logic         port_clk,          // the port's gated clock, for the return register
   input  logic         core_reset,
   input  logic         port_tick,
 
@@ -72,24 +73,32 @@ module tgx_desc_store (
       read_fetch <= 1'b0;
       read_apb <= 1'b0;
       apb_started <= 1'b0;
-      desc_ack <= 1'b0;
       apb_ack <= 1'b0;
     end else begin
       read_fetch <= fetch_valid;
       read_apb <= apb_take & !apb_write;
       apb_started <= apb_take;
-      desc_ack <= read_fetch;
       apb_ack <= apb_started;
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The return register runs on the port's gated clock. Register reads share it, so a register
+  // access holds the port's gate as a fetch does, for the edge that loads the data and the one after.
+  always_ff @(posedge port_clk) begin
+    if (core_reset)
+      desc_ack <= 1'b0;
+    else
+      desc_ack <= read_fetch;
+  end
+
+  always_ff @(posedge port_clk) begin
     desc_data <= ram_read_data & {128{read_fetch | read_apb}};
   end
 
   assign apb_rdata = desc_data[32*apb_word +: 32];
 
+  // GATE HOLD
   assign ram_next = (desc_req & port_tick) | apb_req | apb_pending;
-  assign port_hold = fetch_valid | read_fetch | desc_ack;
+  assign port_hold = fetch_valid | read_fetch | desc_ack | apb_pending | read_apb;
 
 endmodule

@@ -1,6 +1,7 @@
 // Mismatch logger: the eight record queues and register reads share the log SRAM.
 module tgx_mlog (
   input  logic              clk,
+  input  logic [7:0]        port_clk,         // each port's gated clock, for its acknowledge
   input  logic              core_reset,
   input  logic [7:0]        port_tick,
 
@@ -61,13 +62,19 @@ module tgx_mlog (
     logic         ack;
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (core_reset)
         record_valid <= 1'b0;
-        ack <= 1'b0;
-      end else begin
+      else
         record_valid <= log_req[port] & port_tick[port];
+    end
+
+    // On the port's gated clock. The arbitration hold opens the edge that loads the acknowledge,
+    // and the write hold the edge that clears it.
+    always_ff @(posedge port_clk[port]) begin
+      if (core_reset)
+        ack <= 1'b0;
+      else
         ack <= ack_port[port];
-      end
     end
 
     // The port holds its queue head until the acknowledge, so the copy runs freely.

@@ -1,6 +1,7 @@
 // Shared pool of 256 tags with owner table, per-port limits and link-reset return.
 module tgx_tag_pool (
   input  logic             clk,
+  input  logic [7:0]       port_clk,         // each port's gated clock, for its free acknowledge
   input  logic             core_reset,
   input  logic [7:0]       port_tick,        // the port's clock passed the last edge
 
@@ -98,13 +99,19 @@ module tgx_tag_pool (
     logic       free_ack;
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (core_reset)
         free_valid <= 1'b0;
-        free_ack <= 1'b0;
-      end else begin
+      else
         free_valid <= tag_free[port] & port_tick[port];
+    end
+
+    // On the port's gated clock. The arbitration hold opens the edge that loads the acknowledge,
+    // and the check hold the edge that clears it.
+    always_ff @(posedge port_clk[port]) begin
+      if (core_reset)
+        free_ack <= 1'b0;
+      else
         free_ack <= ack_port[port];
-      end
     end
 
     // The port holds the tag until the acknowledge, so the copy runs freely.

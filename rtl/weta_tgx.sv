@@ -781,6 +781,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store0 (
     .clk           (clk_core),
+    .port_clk      (port_clk[0]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[0]),
     .desc_req      (desc_req[0]),
@@ -812,6 +813,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store1 (
     .clk           (clk_core),
+    .port_clk      (port_clk[1]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[1]),
     .desc_req      (desc_req[1]),
@@ -843,6 +845,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store2 (
     .clk           (clk_core),
+    .port_clk      (port_clk[2]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[2]),
     .desc_req      (desc_req[2]),
@@ -874,6 +877,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store3 (
     .clk           (clk_core),
+    .port_clk      (port_clk[3]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[3]),
     .desc_req      (desc_req[3]),
@@ -905,6 +909,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store4 (
     .clk           (clk_core),
+    .port_clk      (port_clk[4]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[4]),
     .desc_req      (desc_req[4]),
@@ -936,6 +941,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store5 (
     .clk           (clk_core),
+    .port_clk      (port_clk[5]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[5]),
     .desc_req      (desc_req[5]),
@@ -967,6 +973,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store6 (
     .clk           (clk_core),
+    .port_clk      (port_clk[6]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[6]),
     .desc_req      (desc_req[6]),
@@ -998,6 +1005,7 @@ module weta_tgx (
 
   tgx_desc_store u_desc_store7 (
     .clk           (clk_core),
+    .port_clk      (port_clk[7]),
     .core_reset    (core_reset),
     .port_tick     (port_tick[7]),
     .desc_req      (desc_req[7]),
@@ -1030,6 +1038,7 @@ module weta_tgx (
   // TAG POOL AND CONTEXT STORE
   tgx_tag_pool u_pool (
     .clk             (clk_core),
+    .port_clk        (port_clk),
     .core_reset      (core_reset),
     .port_tick       (port_tick),
     .ffs_valid       (ffs_valid),
@@ -1059,6 +1068,7 @@ module weta_tgx (
 
   tgx_ctx u_ctx (
     .clk             (clk_core),
+    .port_clk        (port_clk),
     .core_reset      (core_reset),
     .port_tick       (port_tick),
     .ctx_req         (ctx_req),
@@ -1107,6 +1117,7 @@ module weta_tgx (
 
   tgx_mlog u_mlog (
     .clk            (clk_core),
+    .port_clk       (port_clk),
     .core_reset     (core_reset),
     .port_tick      (port_tick),
     .log_req        (log_req),
