@@ -387,7 +387,9 @@ Descriptor fetch
 front of descriptor store N. The store's SRAM is on the descriptor gate.
 When an APB access and a fetch meet, the fetch goes first. The data returns
 straight from the SRAM into the port's return register, so a fetch without
-contention takes 4 cycles.
+contention takes 4 cycles. Register reads of the store share that return
+register, which is on port N's gate, so an APB access to store N also holds
+port N's gate open until its read data has been taken.
 
 Mismatch records
 ~~~~~~~~~~~~~~~~
@@ -471,7 +473,8 @@ the ungated core domain. The sequence at the top is:
 - reset seen: the port's gate opens, link reset needed clears and ``ctl_run``
   falls;
 - reset released, the port drained and nothing of the port held in a top
-  unit: the tag return starts and allocation for the port is blocked;
+  unit (an APB access to the port's descriptor store counts as held): the
+  tag return starts and allocation for the port is blocked;
 - the return scans the owner table, one tag a cycle, freeing every tag the
   port owns;
 - run and stop pending clear.
@@ -495,9 +498,14 @@ Regional clock gates and the trunk
 Ten ICGs of one size stand at the top, each behind ``tgx_icg``: one per
 partition (``u_gate_port0`` to ``u_gate_port7``), one for the eight
 descriptor stores (``u_gate_desc``) and one for the log store
-(``u_gate_log``). The tag-context store, the tag pool, the registers, the
-boundary registers and the gate control stay on the ungated trunk. The
-partitions hold about 94% of the core flops, so at least 85% are gated.
+(``u_gate_log``). Each port's gate also clocks the top's return registers
+of that port, which stand beside the partition in the clock channel: the
+context and grant return of ``tgx_ctx`` (128 flops), the descriptor return
+register of ``tgx_desc_store`` (129), ``tag_free_ack`` and ``log_ack``. The
+rest of the tag-context store, the tag pool, the registers, the request
+capture registers and the gate control stay on the ungated trunk. At
+synthesis each partition holds 4,506 core flops and the top 6,950, of which
+2,072 are on the port gates, so 88.7% of the core flops are gated.
 
 A port's gate is open in every cycle in which any of these holds:
 
@@ -506,9 +514,15 @@ A port's gate is open in every cycle in which any of these holds:
 - the core reset or its delayed copy is asserted, or the port's link reset
   as seen at the top is asserted, or its flush or tag return is in progress;
 - a start was sent in the last 8 cycles;
-- a register access to the port or any request from or response for the
-  port is held in a top unit;
+- a register access to the port or to its descriptor store, or any request
+  from or response for the port, is held in a top unit;
 - ``scan_en`` is 1 (the gate's test enable).
+
+A return register loads on the second edge after its hold term rises, one
+cycle in the enable register and one in the gate's latch. Each unit
+therefore raises the hold in the stage before its return register and keeps
+it in the cycle of the response, so the edges that load and clear a response
+both reach the register.
 
 The descriptor gate is open while any port's fetch or an APB access to a
 store is pending, and the log gate while a record write or an APB read of
@@ -531,7 +545,9 @@ double-width, double-spacing rule.
      - 230 ps, spread at most 20 ps
    * - through the gate, which drives one identical buffer beside it
      - about 30 ps; gate outputs spread at most 30 ps
-   * - gate output to every flop and SRAM clock pin of its region
+   * - gate output to every flop and SRAM clock pin of its region, the
+       port's return registers at the top included, which are balanced to
+       the partition's own insertion
      - at most 250 ps
    * - ``clk_core`` pin to every ungated top sink
      - padded to the regions' mean

@@ -59,3 +59,13 @@ taps aside.
      - 
      - 
      - 
+   * - `gated_flops <gated_flops.rst>`_
+     - fa535a9
+     - top
+     - synthesis, flop count by clock
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 

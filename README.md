@@ -34,7 +34,7 @@ clocks and estimated parasitics, so it is an estimate.
 | Channels between partitions | at most 12 um | 10.368 um | floorplan check |
 | Core insertion, skew, gate spread | 600 ps, 100 ps, 30 ps | not built | open |
 | Link insertion and skew | 350 ps, 80 ps | not built | open |
-| Gated core flops | at least 85% | about 84% (estimate, below) | open |
+| Gated core flops | at least 85% | 88.7% at synthesis | [gated flops](runs/gated_flops.rst) |
 | SLVT cells | at most 35% | 0% at placement | [first placement](runs/first_placement.rst) |
 | Static IR drop | 1.5% top, 0.5% partition | not run | open |
 | Mutants, top | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run --only mutants` |
@@ -48,10 +48,6 @@ judges it:
   the excess is some 4,000 boundary flops that register the 85- to 128-bit
   payloads beside each partition. The planned size is corrected to this
   figure, not padded or cut.
-- The gated-flop share is estimated at 84.0%: 36,048 core flops in the
-  partitions (4,506 each, read from the placed partition) against about
-  6,850 ungated core flops at the top. The planned fix is to clock each
-  port's boundary registers at the top from that port's own regional gate.
 - Global routing of the top overflows by about 5,100 at placement, where the
   eight ports' tag, lookup and log buses meet the pool and arbiter above the
   keep-out.
