@@ -118,3 +118,8 @@ set_false_path -hold -from [get_clocks core] -to [get_clocks apb]
 set_max_delay 1250 -ignore_clock_latency -through [get_pins u_port*/ctl_link_idle]
 # No hold relation across the asynchronous boundary.
 set_false_path -hold -through [get_pins u_port*/ctl_link_idle]
+# Each port's link reset needed flag is a core register of the gate control
+# that the partition synchronizes into its link side. Same bound as above.
+set_max_delay 1250 -ignore_clock_latency -through [get_pins u_port*/ctl_link_reset_needed]
+# No hold relation across the asynchronous boundary.
+set_false_path -hold -through [get_pins u_port*/ctl_link_reset_needed]

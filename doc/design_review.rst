@@ -183,3 +183,77 @@ Second round
        every earlier command of the port has completed. Order is otherwise
        free.
      - ``test=regs``: a reordering drive with ``wait`` on the read-back descriptors, no mismatch
+
+Third round
+-----------
+
+Two later changes were reviewed in the same way: the port gates clocking the
+top's return registers, and the streams held closed after a core reset
+until the port's link reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R3-1
+     - serious
+     - The top and the partition's link side each kept their own "link
+       reset needed" flag from their own synchronizers. A link reset
+       released 4.5 ns after the core reset was seen after the core release
+       by the top only, so software could start a port whose ``rx_ready``
+       never rose again.
+     - The flag has one copy, at the top, sent to each partition as
+       ``ctl_link_reset_needed`` and synchronized into the link side, which
+       closes both streams while it is 1.
+     - ``test=resets``: link releases stepped from -2 to +12 ns around the
+       core release; seed 3 hung port 2 before the fix and passes after it
+   * - R3-2
+     - serious as written
+     - The plan did not say where the descriptor gate's fetch term comes
+       from. Taken from the capture register, the SRAM would miss its read
+       edge and the port would get the last word read.
+     - The term is taken from the ``desc_req`` pins, as the RTL already did;
+       the plan now says so and that the path is timed.
+     - ``test=start`` and every run that fetches from a closed descriptor
+       gate
+   * - R3-3
+     - minor
+     - The stated stop times (4 link cycles for a core reset, 2 for a link
+       reset) hold only because ``tx_valid`` and ``rx_ready`` are gated by the
+       synchronized reset, which the plan did not record.
+     - Recorded as the second exception to the flop-only boundary rule.
+     - the drive model's stop-time checks in every reset run
+   * - R3-4
+     - minor
+     - A beat held on ``rx_valid`` through the resets is taken after the
+       release and counted as a port error.
+     - The link controller must hold ``rx_valid`` at 0 during its link reset
+       and offer no beat of an aborted command; such a beat counts as a port
+       error.
+     - integration notes; the bench's drive keeps to the rule (not tested
+       against a controller that breaks it)
+   * - R3-5
+     - minor
+     - A link clock stopped through a core reset leaves the link side
+       unreset and its FIFO ends stale.
+     - Every link clock must run while the core reset is asserted. The
+       streams also stay closed while link reset needed is 1.
+     - interface and integration notes; not tested with a stopped clock
+   * - R3-6
+     - minor
+     - An APB read of a descriptor store leaves its data in the port's
+       return register, so ``desc_data`` is nonzero outside ``desc_ack``.
+     - Stated as an exception in the plan.
+     - plan only
+   * - R3-7
+     - minor
+     - The plan's flop count of the context return register disagreed with
+       the port list (139 against 128).
+     - 11 of the 128 data bits are reserved and always 0; the figures are the
+       synthesized netlist's.
+     - gated flop count from synthesis

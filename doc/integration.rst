@@ -63,7 +63,9 @@ Resets and bring-up
   port that is to run. A port cannot be started before that. Release
   ``rst_core_n`` before the link resets, or pulse them again afterwards.
 - A link controller must abort every outstanding command of its drive when
-  its link reset asserts.
+  its link reset asserts, hold ``p<N>_rx_valid`` at 0 while the reset is
+  asserted, and offer no beat of an aborted command afterwards.
+- Every link clock must run while the core reset is asserted.
 
 Test
 ----

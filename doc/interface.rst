@@ -34,7 +34,8 @@ Clocks and resets
 
 Every reset is active low, may assert and release at any time, and is
 synchronized inside the block in each domain that uses it. A clock must run
-while its own reset is asserted. Each reset acts on its own domain, and the
+while its own reset is asserted, and every link clock must also run while
+the core reset is asserted, since the link sides take part in it. Each reset acts on its own domain, and the
 other domains stay consistent as described under `Resets`_.
 
 .. list-table:: Minimum reset lengths
@@ -549,11 +550,20 @@ and bit 1 together is a stop request only. A start that
 arrives in the cycle in which hardware clears run takes effect after the
 clear, so the port starts again.
 
-Link reset needed is set by the core reset and cleared when the port's link
-reset is seen asserted. Until then ``p<N>_rx_ready`` stays 0, so a response
-to a command from before the core reset is never taken. The link controller
-must abort every outstanding command of its drive when its link reset
-asserts.
+Link reset needed is set by the core reset and cleared when the top sees the
+port's link reset asserted in a core cycle after its own core reset has
+ended. A link reset released before that does not count, and ``STATUS``
+shows link reset needed until another one. Until it clears,
+``p<N>_rx_ready`` and ``p<N>_tx_valid`` stay 0, so a response to a command
+from before the core reset is never taken. The flag has one copy, at the
+top, which the link side follows, so that the status and the streams always
+agree.
+
+The link controller must abort every outstanding command of its drive when
+its link reset asserts, and must hold ``p<N>_rx_valid`` at 0 while its link
+reset is asserted and for every beat of an aborted command. A beat that it
+offers anyway after the release is taken, and counts as a port error
+(ownership or length).
 
 Mismatch log
 ------------

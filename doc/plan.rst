@@ -159,19 +159,30 @@ Partition boundary
 
 Every partition port is driven by a flop or captured by a flop inside the
 partition, with at most buffers between, so that the partition's port
-budgets are simple. The one exception is ``tx_ready``, which loads the
-transmit output register and reads the TX FIFO directly, because a
-registered ready cannot hold the beat stable and still send one beat per
-link cycle. That path has the 4 ns link period less the 1.6 ns budget. Requests and responses between a port and the top are
-one-cycle pulses. A request's payload is held unchanged from its pulse until
-its response arrives, so the top captures it where it is cheapest. A
-response's payload is valid in its pulse cycle and 0 otherwise. Each kind has
-at most one request outstanding per port: the port raises the next request
-of a kind only after the response to the previous one has arrived. The top
-takes a request pulse only in a cycle after the port's clock has ticked, so a
-pulse is never taken twice. The top
-keeps the port's gate open from the cycle it captures a request until the
-response has been captured by the port, so no pulse meets a stopped clock.
+budgets are simple. There are two exceptions, both on the link streams:
+
+- ``tx_ready`` loads the transmit output register and reads the TX FIFO
+  directly, because a registered ready cannot hold the beat stable and still
+  send one beat per link cycle. That path has the 4 ns link period less the
+  1.6 ns budget.
+- ``tx_valid`` and ``rx_ready`` are their registers gated by the link side's
+  synchronized reset and by the synchronized link-reset-needed flag. A
+  register cleared by the reset would still offer one more transfer at the
+  next edge, into logic that is already in reset. The gate adds one AND to
+  the output path.
+
+Requests and responses between a port and the top are one-cycle pulses. A
+request's payload is held unchanged from its pulse until its response
+arrives, so the top captures it where it is cheapest. A response's payload is
+valid in its pulse cycle and 0 otherwise, with one exception: an APB read of
+descriptor store N leaves its data in port N's descriptor return register,
+so ``desc_data`` can be nonzero while ``desc_ack`` is 0. Each kind has at
+most one request outstanding per port: the port raises the next request of a
+kind only after the response to the previous one has arrived. The top takes
+a request pulse only in a cycle after the port's clock has ticked, so a
+pulse is never taken twice. The top keeps the port's gate open from the
+cycle it captures a request until the response has been captured by the
+port, so no pulse meets a stopped clock.
 
 .. list-table:: ``tgx_port`` ports (core domain unless stated)
    :header-rows: 1
@@ -289,6 +300,11 @@ response has been captured by the port, so no pulse meets a stopped clock.
      - out
      - 1
      - link domain: link side idle
+   * - ``ctl_link_reset_needed``
+     - in
+     - 1
+     - level from the top's own flag (``STATUS`` bit 4); the link side
+       synchronizes it and keeps both streams closed while it is 1
    * - ``time_now[31:0]``
      - in
      - 
@@ -500,7 +516,8 @@ partition (``u_gate_port0`` to ``u_gate_port7``), one for the eight
 descriptor stores (``u_gate_desc``) and one for the log store
 (``u_gate_log``). Each port's gate also clocks the top's return registers
 of that port, which stand beside the partition in the clock channel: the
-context and grant return of ``tgx_ctx`` (128 flops), the descriptor return
+context and grant return of ``tgx_ctx`` (128 flops, since 11 of the 128 data
+bits are reserved and always 0), the descriptor return
 register of ``tgx_desc_store`` (129), ``tag_free_ack`` and ``log_ack``. The
 rest of the tag-context store, the tag pool, the registers, the request
 capture registers and the gate control stay on the ungated trunk. At
@@ -525,8 +542,12 @@ it in the cycle of the response, so the edges that load and clear a response
 both reach the register.
 
 The descriptor gate is open while any port's fetch or an APB access to a
-store is pending, and the log gate while a record write or an APB read of
-the log is pending. Each enable register sits in ``tgx_gate_ctrl`` near the
+store is pending. Its fetch term is taken from the eight ``desc_req`` pins
+themselves, not from the capture registers, because the SRAM reads on the
+second edge after the request and the enable needs one cycle to reach the
+gate. That path to the enable register is timed like every other gate
+enable. The log gate is open while a record write or an APB read of the log
+is pending. Each enable register sits in ``tgx_gate_ctrl`` near the
 die centre. Its path to a gate has one cycle less the difference between
 leaf and gate latency (about 0.78 ns at SS), and it is timed in every mode
 and corner with no exception.

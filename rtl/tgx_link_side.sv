@@ -36,7 +36,8 @@ module tgx_link_side
 
   // IDLE
   input  logic                          core_quiescent,
-  output logic                          link_idle
+  output logic                          link_idle,
+  input  logic                          reset_needed    // core-domain flop at the top, synchronized here
 );
 
   logic link_rst_n_synced;
@@ -59,7 +60,9 @@ module tgx_link_side
   localparam int LEVEL_WIDTH = $clog2(FIFO_DEPTH) + 2;
 
   logic [LEVEL_WIDTH-1:0] rx_committed;
-  logic                   rx_stale;
+  logic                   reset_needed_synced;
+  logic                   stale;
+  logic                   tx_blocked;
 
   // RESETS
   tgx_sync u_link_reset_sync (
@@ -78,11 +81,25 @@ module tgx_link_side
 
   assign link_reset = ~test_mode & ~(link_rst_n_synced & core_rst_n_synced);
 
+  // STALE STREAMS
+  // After a core reset the drive may still answer commands issued before it.
+  // Both streams stay closed until the top has seen this port's link reset,
+  // and the top's flag is the only copy, so that the two cannot disagree.
+  tgx_sync u_reset_needed_sync (
+    .clk   (clk_link),
+    .clear (1'b0),
+    .d     (reset_needed),
+    .q     (reset_needed_synced)
+  );
+
+  assign stale = reset_needed_synced & ~test_mode;
+
   // TRANSMIT
   // tx_ready loads the output register directly, because a registered ready
   // cannot keep the beat stable and still send one beat per cycle.
-  assign tx_advance = tx_ready | ~tx_loaded;
-  assign tx_fifo_read = tx_advance & ~tx_fifo_empty & ~link_reset;
+  assign tx_blocked = link_reset | stale;
+  assign tx_advance = (tx_ready & ~tx_blocked) | ~tx_loaded;
+  assign tx_fifo_read = tx_advance & ~tx_fifo_empty & ~tx_blocked;
 
   always_ff @(posedge clk_link) begin
     if (link_reset)
@@ -94,7 +111,7 @@ module tgx_link_side
   // Both stream handshakes are cut by the synchronized reset itself, because
   // the registers behind them only clear on the next edge, which would still
   // transfer a beat into logic that is already in reset.
-  assign tx_valid = tx_loaded & ~link_reset;
+  assign tx_valid = tx_loaded & ~tx_blocked;
   assign rx_ready = rx_open & ~link_reset;
 
   always_ff @(posedge clk_link) begin
@@ -150,16 +167,6 @@ module tgx_link_side
       rx_in_frame <= ~rx_eof_captured;
   end
 
-  // STALE RESPONSES
-  // After a core reset the drive may still answer commands issued before it,
-  // so receive stays closed until the port's own link reset has been seen.
-  always_ff @(posedge clk_link) begin
-    if (test_mode | ~link_rst_n_synced)
-      rx_stale <= 1'b0;
-    else if (~core_rst_n_synced)
-      rx_stale <= 1'b1;
-  end
-
   // RECEIVE READY
   // Ready is raised only if the FIFO can also take the beat being written,
   // the beat that may transfer now and one more after it.
@@ -169,7 +176,7 @@ module tgx_link_side
     if (link_reset)
       rx_open <= 1'b0;
     else
-      rx_open <= ~rx_stale & (rx_committed < LEVEL_WIDTH'(FIFO_DEPTH));
+      rx_open <= ~stale & (rx_committed < LEVEL_WIDTH'(FIFO_DEPTH));
   end
 
   // LINK IDLE

@@ -71,6 +71,7 @@ module tgx_port
   output logic         ctl_error,
   output logic         ctl_mismatch,
   output logic         ctl_link_idle,
+  input  logic         ctl_link_reset_needed,
   input  logic [31:0]  time_now
 );
 
@@ -297,7 +298,8 @@ module tgx_port
     .rx_fifo_entry   (rx_fifo_write_entry),
     .rx_fifo_level   (rx_fifo_level),
     .core_quiescent  (ctl_quiescent),
-    .link_idle       (ctl_link_idle)
+    .link_idle       (ctl_link_idle),
+    .reset_needed    (ctl_link_reset_needed)
   );
 
   tgx_afifo #(

@@ -327,6 +327,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[0]),
     .ctl_mismatch  (ctl_mismatch[0]),
     .ctl_link_idle (ctl_link_idle[0]),
+    .ctl_link_reset_needed (link_reset_needed[0]),
     .time_now      (time_now)
   );
 
@@ -390,6 +391,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[1]),
     .ctl_mismatch  (ctl_mismatch[1]),
     .ctl_link_idle (ctl_link_idle[1]),
+    .ctl_link_reset_needed (link_reset_needed[1]),
     .time_now      (time_now)
   );
 
@@ -453,6 +455,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[2]),
     .ctl_mismatch  (ctl_mismatch[2]),
     .ctl_link_idle (ctl_link_idle[2]),
+    .ctl_link_reset_needed (link_reset_needed[2]),
     .time_now      (time_now)
   );
 
@@ -516,6 +519,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[3]),
     .ctl_mismatch  (ctl_mismatch[3]),
     .ctl_link_idle (ctl_link_idle[3]),
+    .ctl_link_reset_needed (link_reset_needed[3]),
     .time_now      (time_now)
   );
 
@@ -579,6 +583,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[4]),
     .ctl_mismatch  (ctl_mismatch[4]),
     .ctl_link_idle (ctl_link_idle[4]),
+    .ctl_link_reset_needed (link_reset_needed[4]),
     .time_now      (time_now)
   );
 
@@ -642,6 +647,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[5]),
     .ctl_mismatch  (ctl_mismatch[5]),
     .ctl_link_idle (ctl_link_idle[5]),
+    .ctl_link_reset_needed (link_reset_needed[5]),
     .time_now      (time_now)
   );
 
@@ -705,6 +711,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[6]),
     .ctl_mismatch  (ctl_mismatch[6]),
     .ctl_link_idle (ctl_link_idle[6]),
+    .ctl_link_reset_needed (link_reset_needed[6]),
     .time_now      (time_now)
   );
 
@@ -768,6 +775,7 @@ module weta_tgx (
     .ctl_error     (ctl_error[7]),
     .ctl_mismatch  (ctl_mismatch[7]),
     .ctl_link_idle (ctl_link_idle[7]),
+    .ctl_link_reset_needed (link_reset_needed[7]),
     .time_now      (time_now)
   );
 

@@ -158,5 +158,5 @@ reason = "raw link reset from the drive's pin, synchronized into core and into l
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n_captured", "ctl_quiescent"]
-reason = "core reset request and drained flag, synchronized into the link side"
+from = ["core_rst_n_captured", "ctl_quiescent", "ctl_link_reset_needed"]
+reason = "core reset request, drained flag and the top's link reset needed flag, synchronized into the link side"

@@ -1780,6 +1780,40 @@ module weta_tgx_tb;
     restart_port(port);
   endtask
 
+  // Each link reset ends at its own offset from -2 to +12 ns around the core
+  // release, where the block's core and link sides see the two releases in
+  // either order. A port must then either report that it still needs a link
+  // reset, or start and receive.
+  task automatic release_order_sweep();
+    logic [31:0] status;
+    for (int port = 0; port < PORTS; port++)
+      link_rst_n[port] = 1'b0;
+    fork
+      core_reset(core_reset_ns());
+      for (int port = 0; port < PORTS; port++) begin
+        automatic int index = port;
+        fork
+          begin
+            #(core_reset_ns() - 2.0 + 1.6 * real'(index) + 0.45 * real'(seed));
+            link_rst_n[index] = 1'b1;
+          end
+        join_none
+      end
+    join
+    #(20.0);
+    for (int port = 0; port < PORTS; port++)
+      link_rst_n[port] = 1'b1;
+    #(400.0);
+    for (int port = 0; port < PORTS; port++) begin
+      read_port(port, PORT_STATUS, status);
+      if (status[STATUS_LINK_RESET_NEEDED])
+        link_reset(port, link_reset_ns(port));
+    end
+    for (int port = 0; port < PORTS; port++)
+      wait_port_ready(port, 3000.0);
+    restart_all();
+  endtask
+
   task automatic all_resets_together(input real fraction);
     @(posedge clk_apb);
     #(fraction * apb_period + 0.019);
@@ -1832,6 +1866,7 @@ module weta_tgx_tb;
         default: all_resets_together(fraction);
       endcase
     end
+    release_order_sweep();
     #(500.0);
     finish_streams(8'hFF);
     expect_tags_free(TAGS);
