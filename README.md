@@ -35,14 +35,17 @@ clocks and estimated parasitics, so it is an estimate.
 | Core insertion, skew, gate spread | 600 ps, 100 ps, 30 ps | not built | open |
 | Link insertion and skew | 350 ps, 80 ps | not built | open |
 | Gated core flops | at least 85% | 88.7% at synthesis | [gated flops](runs/gated_flops.rst) |
-| SLVT cells | at most 35% | 0% at placement | [first placement](runs/first_placement.rst) |
+| SLVT cells | at most 35% | 0% at placement | [first placement](runs/first_placement.rst), `make check-vt` |
+| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples at `7e49bd8` | `make check-resets-x` |
 | Static IR drop | 1.5% top, 0.5% partition | not run | open |
 | Mutants, top | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run --only mutants` |
 | Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | `signoff run --only coverage` |
 
 Open items, each also in `signoff/pending` where the sign-off command
-judges it:
+judges it. The top's RTL changed after the placement run (gated return
+registers, the link-reset-needed port), so its placed figures will be
+renewed by the next run.
 
 - The top holds about 28,000 logic cells against the plan's 16,000. Most of
   the excess is some 4,000 boundary flops that register the 85- to 128-bit
@@ -67,6 +70,7 @@ SIGNOFF PASS.
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
 | `make check-floorplan` | holds the placed levels to the floorplan targets |
+| `make check-own`, `make check-own-selftest` | the project's own checks (reset simulation in Icarus, Vt mix, gated flops) and their refusal of the bad cases in `tests/cases/` |
 
 `build/` holds every database and report and is never committed. Each
 stage runs again only when the content of its inputs changes.
