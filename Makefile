@@ -16,6 +16,9 @@ PORT_VIEWS := $(PORT)/views
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE)'
 ORFS_PORT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tgx_port/config.mk WORK_HOME=$(PORT)
+# From the tree on, repair times the slow and the fast corner together. The
+# earlier stages keep the single slow corner that their databases came from.
+ORFS_PORT_LATE = $(ORFS_PORT) CORNERS='slow fast'
 ORFS_TOP_SYNTH = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/weta_tgx/config.mk WORK_HOME=$(TOP)
 ORFS_TOP = $(ORFS_TOP_SYNTH) TGX_PORT_VIEWS=$(PORT_VIEWS)
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
@@ -26,6 +29,7 @@ RTL := $(sort $(wildcard rtl/*.sv))
 LIB_TCL := $(wildcard flow/lib/*.tcl)
 
 .PHONY: all synth-port floorplan-port place-port report-port views-port \
+        cts-port report-cts-port grt-port route-port report-route-port gds-port signoff-port \
         synth-top floorplan-top place-top report-top \
         check-floorplan check-floorplan-port check-floorplan-top check-floorplan-selftest \
         early-port early-top eco-port eco-top ci-flow ci ci-flow-step clean-port clean-top FORCE
@@ -37,8 +41,9 @@ all: report-port report-top
 # A stage runs again when the content of its inputs changes, not their time
 # stamps. Each sum covers the stage's own scripts, the previous stage's
 # database, the stage's section of the settings (the lines under
-# '# SYNTHESIS', '# FLOORPLAN', '# POWER' or '# PLACEMENT', and those above
-# the first section) and the thread count and cell list set here. The flow
+# '# SYNTHESIS', '# FLOORPLAN', '# POWER', '# PLACEMENT', '# CLOCK TREE',
+# '# ROUTING' or '# FINISHING', and those above the first section) and the
+# thread count and cell list set here. The flow
 # writes the same database and constraints for the same inputs, so a stage
 # that runs again and changes nothing stops there.
 section = awk -v name='$(1)' '/^\# [A-Z ]+$$/ { section = substr($$0, 3); next } section == "" || section == name' $(2)
@@ -50,6 +55,7 @@ define stage_sum
 endef
 
 PORT_SETTINGS := flow/tgx_port/config.mk
+CTS_TCL := flow/tgx_port/clock.tcl flow/tgx_port/setup.tcl $(addprefix flow/lib/,geometry.tcl pins.tcl scan.tcl)
 TOP_SETTINGS := flow/weta_tgx/config.mk
 VIEW_FILES := $(addprefix $(PORT_VIEWS)/,tgx_port.lef tgx_port_SS.lib tgx_port_TT.lib tgx_port_FF.lib)
 
@@ -63,8 +69,20 @@ $(PORT)/sums/place.md5: FORCE $(PORT_RESULTS)/2_floorplan.odb
 	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/2_floorplan.odb $(PORT_RESULTS)/2_floorplan.sdc flow/tgx_port/place.tcl)
 $(PORT)/sums/legal.md5: FORCE $(PORT_RESULTS)/3_3_place_gp.odb
 	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/3_3_place_gp.odb)
-$(PORT)/sums/views.md5: FORCE $(PORT_RESULTS)/3_5_place_dp.odb $(PORT_VIEWS)/abstract.sdc
-	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/3_5_place_dp.odb $(PORT_VIEWS)/abstract.sdc flow/lib/abstract.tcl flow/lib/load.tcl)
+$(PORT)/sums/cts.md5: FORCE $(PORT_RESULTS)/3_5_place_dp.odb
+	$(call stage_sum,CLOCK TREE,$(PORT_SETTINGS),$(PORT_RESULTS)/3_5_place_dp.odb $(PORT_RESULTS)/2_floorplan.sdc constraints/tgx_port.func.sdc $(CTS_TCL))
+$(PORT)/sums/grt.md5: FORCE $(PORT_RESULTS)/4_cts.odb
+	$(call stage_sum,ROUTING,$(PORT_SETTINGS),$(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc)
+$(PORT)/sums/route.md5: FORCE $(PORT_RESULTS)/5_1_grt.odb
+	$(call stage_sum,ROUTING,$(PORT_SETTINGS),$(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc)
+$(PORT)/sums/final.md5: FORCE $(PORT_RESULTS)/5_route.odb
+	$(call stage_sum,FINISHING,$(PORT_SETTINGS),$(PORT_RESULTS)/5_route.odb $(PORT_RESULTS)/5_route.sdc)
+$(PORT)/sums/views.md5: FORCE $(PORT_RESULTS)/6_final.odb $(PORT_VIEWS)/abstract.sdc
+	$(call stage_sum,FINISHING,$(PORT_SETTINGS),$(PORT_RESULTS)/6_final.odb $(PORT_VIEWS)/abstract.sdc flow/lib/abstract.tcl flow/lib/load.tcl)
+$(PORT)/sums/report-cts.md5: FORCE $(PORT_RESULTS)/4_cts.odb
+	$(call stage_sum,CLOCK TREE,$(PORT_SETTINGS),$(PORT_RESULTS)/4_cts.odb constraints/tgx_port.func.sdc flow/lib/clock_report.tcl flow/lib/load.tcl)
+$(PORT)/sums/report-route.md5: FORCE $(PORT_RESULTS)/6_final.odb
+	$(call stage_sum,FINISHING,$(PORT_SETTINGS),$(PORT_RESULTS)/6_final.odb constraints/tgx_port.func.sdc flow/lib/clock_report.tcl flow/lib/load.tcl flow/lib/routed_image.py)
 $(PORT)/sums/report.md5: FORCE $(PORT_RESULTS)/3_3_place_gp.odb
 	$(call stage_sum,PLACEMENT,$(PORT_SETTINGS),$(PORT_RESULTS)/3_3_place_gp.odb constraints/tgx_port.func.sdc flow/lib/report.tcl flow/lib/load.tcl flow/lib/image.py)
 
@@ -105,6 +123,19 @@ define placed_report
 	@echo "Picture: $(@D)/placed.png"
 endef
 
+# Insertion, skew and slack of a level's built tree, one session per corner.
+define tree_report
+	@mkdir -p $(@D)
+	for corner in SS:WC FF:BC; do \
+	  TGX_DB=$(1) TGX_SDC=constraints/tgx_port.func.sdc TGX_OUT=$(@D) TGX_CORNER=$${corner%:*} \
+	    LIB_FILES="$(call orfs_value,$(ORFS_PORT) CORNER=$${corner#*:},LIB_FILES)" \
+	    $(TIMED) $(PORT)/times/report.txt $(OPENROAD) flow/lib/clock_report.tcl > $(@D)/clocks_$${corner%:*}.log 2>&1 \
+	    || { tail -20 $(@D)/clocks_$${corner%:*}.log; exit 1; }; \
+	done
+	cat $(@D)/clocks_SS.txt $(@D)/clocks_FF.txt > $@
+	@cat $@
+endef
+
 # PARTITION
 # Yosys sees LVT alone, so that SLVT enters only where repair asks for it.
 $(PORT_RESULTS)/1_2_yosys.v: $(PORT)/sums/synth.md5
@@ -135,7 +166,7 @@ $(PORT_RESULTS)/3_5_place_dp.odb: $(PORT)/sums/legal.md5
 $(PORT)/reports/placed.txt: $(PORT)/sums/report.md5
 	$(call placed_report,$(PORT),$(ORFS_PORT),constraints/tgx_port.func.sdc,partition,M5,$(PORT_RESULTS)/3_3_place_gp.odb)
 
-# Abstract of the placed partition for the top: one LEF, and Liberty written
+# Abstract of the routed partition for the top: one LEF, and Liberty written
 # in one session per corner from constraints without a driving cell, because
 # write_timing_model counts the clock port's driver into every arc.
 $(PORT_VIEWS)/abstract.sdc: constraints/tgx_port.func.sdc
@@ -144,17 +175,51 @@ $(PORT_VIEWS)/abstract.sdc: constraints/tgx_port.func.sdc
 
 $(PORT_VIEWS)/tgx_port.lef: $(PORT)/sums/views.md5
 	for corner in SS:WC TT:TC FF:BC; do \
-	  TGX_DB=$(PORT_RESULTS)/3_5_place_dp.odb TGX_SDC=$(PORT_VIEWS)/abstract.sdc TGX_OUT=$(PORT_VIEWS) TGX_CORNER=$${corner%:*} \
+	  TGX_DB=$(PORT_RESULTS)/6_final.odb TGX_SDC=$(PORT_VIEWS)/abstract.sdc TGX_OUT=$(PORT_VIEWS) TGX_CORNER=$${corner%:*} \
 	    LIB_FILES="$(call orfs_value,$(ORFS_PORT) CORNER=$${corner#*:},LIB_FILES)" \
 	    $(TIMED) $(PORT)/times/views.txt $(OPENROAD) flow/lib/abstract.tcl > $(PORT_VIEWS)/abstract_$${corner%:*}.log 2>&1 \
 	    || { tail -20 $(PORT_VIEWS)/abstract_$${corner%:*}.log; exit 1; }; \
 	done
 
+$(PORT_RESULTS)/4_cts.odb: $(PORT)/sums/cts.md5
+	$(TIMED) $(PORT)/times/cts.txt $(ORFS_PORT_LATE) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+$(PORT_RESULTS)/5_1_grt.odb: $(PORT)/sums/grt.md5
+	$(TIMED) $(PORT)/times/grt.txt $(ORFS_PORT_LATE) do-5_1_grt
+
+$(PORT_RESULTS)/5_route.odb: $(PORT)/sums/route.md5
+	$(TIMED) $(PORT)/times/route.txt $(ORFS_PORT_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+# Density fill, the final database with its netlist and parasitics, and the
+# stream.
+$(PORT_RESULTS)/6_final.odb: $(PORT)/sums/final.md5
+	$(TIMED) $(PORT)/times/final.txt $(ORFS_PORT_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
+$(PORT)/reports/cts/clocks.txt: $(PORT)/sums/report-cts.md5
+	$(call tree_report,$(PORT_RESULTS)/4_cts.odb)
+
+$(PORT)/reports/route/clocks.txt: $(PORT)/sums/report-route.md5
+	$(call tree_report,$(PORT_RESULTS)/6_final.odb)
+	grep -h 'Total\|overflow' $(PORT)/logs/asap7/tgx_port/base/5_1_grt.log | tail -3
+	DEF=$(PORT_RESULTS)/6_final.def PNG=$(@D)/routed.png \
+	  LEFS="$(call orfs_value,$(ORFS_PORT),TECH_LEF) $(call orfs_value,$(ORFS_PORT),SC_LEF) $(call orfs_value,$(ORFS_PORT),ADDITIONAL_LEFS)" \
+	  klayout -zz -r flow/lib/routed_image.py > $(@D)/image.log 2>&1
+	@echo "Picture: $(@D)/routed.png"
+
 synth-port: $(PORT)/reports/synth.txt
 floorplan-port: $(PORT_RESULTS)/2_floorplan.odb
 place-port: $(PORT_RESULTS)/3_5_place_dp.odb
 report-port: $(PORT)/reports/placed.txt
+cts-port: $(PORT_RESULTS)/4_cts.odb
+report-cts-port: $(PORT)/reports/cts/clocks.txt
+grt-port: $(PORT_RESULTS)/5_1_grt.odb
+route-port: $(PORT_RESULTS)/5_route.odb
+gds-port: $(PORT_RESULTS)/6_final.odb
+report-route-port: $(PORT)/reports/route/clocks.txt
 views-port: $(PORT_VIEWS)/tgx_port.lef
+
+signoff-port: $(PORT_RESULTS)/6_final.odb
+	signoff run signoff/tgx_port.toml
 
 # TOP
 # The partition is a black box in synthesis. Its abstract is needed from the
@@ -233,7 +298,7 @@ early-port: $(PORT_RESULTS)/3_5_place_dp.odb
 early-top: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/weta_tgx.toml --early $<
 
-ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top
+ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top check-resets-x check-own-selftest
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the partition's flow. Each
@@ -269,3 +334,5 @@ clean-top:
 	rm -rf $(TOP)
 
 FORCE:
+
+include scripts/checks.mk

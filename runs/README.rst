@@ -69,3 +69,13 @@ taps aside.
      - 
      - 
      - 
+   * - `partition_route_trial <partition_route_trial.rst>`_
+     - 8120471 (partition RTL before 62796da)
+     - partition
+     - detailed route, GDS, whole sign-off run
+     - +140.5
+     - 0
+     - +5.4 (FF)
+     - 0
+     - 0
+     - 4,025

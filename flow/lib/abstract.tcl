@@ -1,6 +1,11 @@
 source [file join [file dirname [info script]] load.tcl]
+
+# The view is written from the routed block, so the port budgets count from
+# its built tree.
+set ::clock_tree_built 1
 load_block $::env(TGX_DB) $::env(TGX_SDC)
-estimate_parasitics -placement
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms asap7 rcx_patterns.rules]
 
 # The top adds its own insertion delay, so the view starts at the pin.
 set_clock_latency -source 0 [all_clocks]
