@@ -335,8 +335,19 @@ module tgx_ctx (
     end
   end
 
+  // The checks start only after a reset has been seen, because a simulation
+  // from a random state runs some cycles before the synchronizer settles.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!core_reset) begin
+    if (!core_reset && checks_armed) begin
       a_one_request: assert ((alloc_capture & checked_outstanding) == 8'h00);
       a_one_grant: assert ((tag_grant & ~checked_outstanding) == 8'h00);
       a_grant_writes: assert (checked_granted == (ram_enable & ram_write));

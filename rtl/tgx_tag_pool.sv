@@ -390,8 +390,19 @@ module tgx_tag_pool (
   end
 
   // ASSERTIONS
+  // The checks start only after a reset has been seen, because a simulation
+  // from a random state runs some cycles before the synchronizer settles.
+  logic checks_armed;
+
+  initial checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      checks_armed <= 1'b1;
+  end
+
   always @(posedge clk) begin
-    if (!core_reset) begin
+    if (!core_reset && checks_armed) begin
       a_alloc_free_tag: assert (!alloc_take || (ffs_valid && free_map[ffs_tag]));
       a_first_free: assert (ffs_valid ? (free_map & ((256'(1) << ffs_tag) - 256'(1))) == 256'(0) && free_map[ffs_tag] : free_map == 256'(0));
       a_free_owned: assert (!apply_valid || (!free_map[apply_tag] && owner[apply_tag] == apply_port));
