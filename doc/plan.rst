@@ -605,6 +605,18 @@ Floorplan
      - the rest, split at the centre by the PLL keep-out (45 x 35 um on the
        south edge, no cells and no routing on M1 to M7)
 
+The first synthesis set the sizes. With ``HOLD_DEPTH = 23`` the partition
+maps to 24,016 logic cells and 3,439 um2, 3,823 um2 once its flops are scan
+flops. At 58% that needs 6,592 um2, and 8% more is left for the tree and
+repair, so the partition is 74.304 x 99.36 um (a multiple of the 0.432 um
+site and M5 pitch across and of the 2.16 um row pair and M4 pitch up). Eight
+of them with 10.368 um channels and 5.184 um margins make the die 677.376 x
+220.32 um (3.07:1). The top maps to about 28,000 logic cells, against the
+16,000 first planned, most of the difference being the boundary registers of
+85 to 128 bits beside each partition; the plan takes the measured figure.
+The SRAMs stand on the south edge rather than mid-band, because mid-band they
+left only the clock channel for the buses into the centre.
+
 The SRAMs are 16.72 x 84 um with all pins on their west edge (M4).
 Descriptor store N (``u_desc_ram<N>``) stands in the south band under
 partition N, pins towards the logic that feeds it. The tag-context store
