@@ -79,3 +79,13 @@ taps aside.
      - 0
      - 0
      - 4,025
+   * - `partition_signoff <partition_signoff.rst>`_
+     - 9a3bc99
+     - partition
+     - GDS, whole sign-off run (OPEN on record only, then recorded)
+     - +113.3
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 4,131

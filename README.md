@@ -12,36 +12,38 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level after global placement](runs/weta_tgx_placed.png)
 
-The block is **not signed off**. Both levels have been carried through
-placement. The partition has also been routed once, in a trial on the RTL
-before its last port change, which passed DRC, LVS, routing, slack and clock
-checks in a whole sign-off run ([route trial](runs/partition_route_trial.rst)).
-The top's clock trunk, its routing and the sign-off runs of both levels on
-current layouts are the next stage.
+The block is **not signed off**. The partition `tgx_port` is routed and its
+whole sign-off run passes every check it makes
+([partition sign-off](runs/partition_signoff.rst), commit `9a3bc99`). The top
+has been carried through placement only: its clock trunk, routing and
+sign-off run are the next stage, and only a run of both levels together can
+sign the block off.
 
 ## Targets and results
 
-Figures come from commit `87bad5c` and the runs named in `runs/`, with
-`HOLD_DEPTH = 23`. Placed timing is at SS with 5% OCV, scan flops, ideal
-clocks and estimated parasitics, so it is an estimate.
+Each figure names the run that made it (records in `runs/`), all with
+`HOLD_DEPTH = 23`. The partition's figures are sign-off's own, on the routed
+and extracted layout. The top's come from its placement at commit `87bad5c`,
+with ideal clocks and estimated parasitics, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns, WNS at least -62 ps at placement | +154.2 ps | [first placement](runs/first_placement.rst) |
+| Core clock, setup at SS, partition | 1.25 ns | +113.3 ps routed, extracted (sign-off) | [partition sign-off](runs/partition_signoff.rst) |
 | Core clock, setup at SS, top | 1.25 ns, WNS at least -62 ps at placement | +43.5 ps | [first placement](runs/first_placement.rst) |
-| Hold at SS and FF, partition | 0 ps | +25.4 ps at SS, +5.4 ps at FF (routed trial, RTL before `62796da`) | [route trial](runs/partition_route_trial.rst) |
+| Hold at SS and FF, partition | 0 ps | +20.9 ps at SS, +5.5 ps at FF (sign-off) | [partition sign-off](runs/partition_signoff.rst) |
 | Hold at SS and FF, top | 0 ps | not measured (no clock tree yet) | open |
 | Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench, `+test=workload` |
 | Partition size | about 24,000 cells | 24,016 logic cells at synthesis, 25,317 placed | [hold buffer sizing](runs/hold_depth_sizing.rst) |
 | Top size | about 16,000 cells | 27,997 logic cells at synthesis, 35,326 placed | [first placement](runs/first_placement.rst) |
-| Partition utilization | 58% | 53.1% at placement, 57.0% routed (trial) | [first placement](runs/first_placement.rst), [route trial](runs/partition_route_trial.rst) |
+| Partition utilization | 58% | 58.5% routed (sign-off) | [partition sign-off](runs/partition_signoff.rst) |
 | Channels between partitions | at most 12 um | 10.368 um | floorplan check |
-| Core insertion, skew, gate spread | 600 ps, 100 ps, 30 ps | top trunk not built; inside the partition 175.5 to 202.6 ps from its pin at SS, skew 27.1 ps (budget 250 ps) | [route trial](runs/partition_route_trial.rst) |
-| Link insertion and skew | 350 ps, 80 ps | 115.8 ps, 8.5 ps at SS (routed trial) | [route trial](runs/partition_route_trial.rst) |
+| Core insertion, skew, gate spread | 600 ps, 100 ps, 30 ps | top trunk not built; inside the partition a mean of 189 ps from its pin at SS (budget 250 ps) | [partition sign-off](runs/partition_signoff.rst) |
+| Link insertion and skew | 350 ps, 80 ps | mean 160 ps at SS; skew over both partition clocks 25.1 ps | [partition sign-off](runs/partition_signoff.rst) |
+| Static IR drop, partition | 0.5% | 0.052% (own pins, ideal supplies) | [partition sign-off](runs/partition_signoff.rst) |
 | Gated core flops | at least 85% | 88.7% at synthesis | [gated flops](runs/gated_flops.rst) |
 | SLVT cells | at most 35% | 0% at placement | [first placement](runs/first_placement.rst), `make check-vt` |
 | No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples at `7e49bd8` | `make check-resets-x` |
-| Static IR drop | 1.5% top, 0.5% partition | not run | open |
+| Static IR drop, top and summed | 1.5% top, 2% summed | not run | open |
 | Mutants, top | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run --only mutants` |
 | Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
 | Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | `signoff run --only coverage` |
