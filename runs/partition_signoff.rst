@@ -14,8 +14,13 @@ The verdict::
     SIGNOFF OPEN tgx_port (not signed off): 26 passed; open: record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
 
 Every check ran and passed except ``record``, which was open only because
-``runs/signoff.csv`` had no row yet; the run with ``--record`` that followed
-wrote it. Lines from the run::
+``runs/signoff.csv`` had no row yet. The run with ``--record`` that followed
+wrote it, and a last whole run at commit ``fd1da61``, with the record row
+gone from the pending list, gave::
+
+    SIGNOFF PASS tgx_port: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Lines from the first run::
 
     PASS  electrical   13 of 13 items passed
     PASS  slack        30 of 30 items passed

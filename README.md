@@ -12,9 +12,10 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level after global placement](runs/weta_tgx_placed.png)
 
-The block is **not signed off**. The partition `tgx_port` is routed and its
-whole sign-off run passes every check it makes
-([partition sign-off](runs/partition_signoff.rst), commit `9a3bc99`). The top
+The block is **not signed off**. The partition `tgx_port` is routed, and its
+whole sign-off run gives SIGNOFF PASS at commit `fd1da61`
+([partition sign-off](runs/partition_signoff.rst)); scan chains are not
+stitched yet, so that run takes the scan ports as inserted later. The top
 has been carried through placement only: its clock trunk, routing and
 sign-off run are the next stage, and only a run of both levels together can
 sign the block off.
@@ -72,7 +73,7 @@ SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command, about 6 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan checks and `signoff run --early` at both levels |
+| `make ci` | the landing checks (the test command, 6 to 9 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan checks and `signoff run --early` at both levels |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
 | `make check-floorplan` | holds the placed levels to the floorplan targets |
