@@ -72,6 +72,9 @@ module tgx_apb_master (
     end
     psel <= 1'b0;
     penable <= 1'b0;
+
+    // PWDATA may change once the transfer has ended
+    pwdata <= ~request_data;
     request = 1'b0;
   end
 
@@ -119,6 +122,7 @@ module tgx_apb_master (
     end
     psel <= 1'b0;
     penable <= 1'b0;
+    pwdata <= ~data[1];
   endtask
 
   task automatic transfer(input bit write, input logic [16:0] address, input logic [31:0] data,

@@ -252,6 +252,8 @@ module tgx_drive (
       control.window_tx++;
 
     if (tx_beat == 0) begin
+      if (control.timing_on)
+        control.header_times.push_back($realtime);
       header = tx_data;
       tx_tag = header.tag;
       tx_known = control.prog.next(tx_command);

@@ -83,6 +83,8 @@ package tgx_tb_pkg;
     bit            window_on;
     longint        window_tx;
     longint        window_rx;
+    bit            timing_on;    // record when each transmit header transfers
+    realtime       header_times[$];
 
     function new(int port_number);
       port = port_number;
@@ -95,6 +97,7 @@ package tgx_tb_pkg;
       reordered = 0;
       cycle = 0;
       window_on = 0;
+      timing_on = 0;
       armed = 0;
       core_abort = 0;
       allow = 0;

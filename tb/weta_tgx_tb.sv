@@ -749,6 +749,76 @@ module weta_tgx_tb;
       check_counts(port);
     expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after stops");
     expect_reg(REG_LOG_STATUS, 32'h0, 32'hFFFF_FFFF, "LOG_STATUS");
+    check_port_symmetry();
+  endtask
+
+  // PORT SYMMETRY
+
+  // Every port runs the same program alone, started at the same phase of all clocks, so each
+  // must send its headers in the same link cycles and count the same latencies as port 0. Each
+  // command waits for the one before, so that no lookup meets an allocation in the context
+  // arbiter, whose alternation carries over from one port's program to the next.
+  task automatic check_port_symmetry();
+    localparam int ALIGN_PS = 20000;   // core, link and apb edges line up again at nominal periods
+    realtime     reference;
+    realtime     start_time;
+    realtime     offsets [PORTS][$];
+    logic [31:0] latency_sum [PORTS];
+    logic [31:0] latency_max [PORTS];
+    logic [39:0] region;
+    int          edges;
+
+    for (int port = 0; port < PORTS; port++) begin
+      region = 40'h00_00C0_0000 + 40'(port * 'h1000);
+      drives[port].set_latency(24, 0);
+      clear_counts(port);
+      load_descriptor(port, 30, make_descriptor(region, 2, OP_WRITE, 1'b1, 32'h5A5A_0000, 1, 0));
+      load_descriptor(port, 31, make_descriptor(region, 2, OP_READ, 1'b1, 32'h5A5A_0000, 1, 0));
+      load_descriptor(port, 32, make_descriptor(region + 40'd2, 1, OP_WRITE, 1'b1, 32'h5A5A_0000, 1, 0));
+      load_descriptor(port, 33, make_descriptor(region, 3, OP_READ, 1'b1, 32'h5A5A_0000, 1, 0));
+      set_program(port, 30, 33, 1'b0);
+    end
+    write_reg(REG_INT_STATUS, 32'hFFFF_FFFF);
+
+    @(posedge clk_apb);
+    reference = $realtime;
+    for (int port = 0; port < PORTS; port++) begin
+      edges = 0;
+      do begin
+        @(posedge clk_apb);
+        edges++;
+      end while ($rtoi(($realtime - reference) * 1000.0 + 0.5) % ALIGN_PS != 0 && edges < 16);
+      if (edges == 16)
+        fail("bench: clocks never line up for the port symmetry check");
+      start_time = $realtime;
+      drives[port].header_times.delete();
+      drives[port].timing_on = 1;
+      start_port(port);
+      wait_stopped(port, 20000.0);
+      drives[port].timing_on = 0;
+      check_idle(port);
+      check_counts(port);
+      read_port(port, PORT_LAT_SUM_LO, latency_sum[port]);
+      read_port(port, PORT_LAT_MAX, latency_max[port]);
+      foreach (drives[port].header_times[k])
+        offsets[port].push_back(drives[port].header_times[k] - start_time);
+    end
+
+    for (int port = 1; port < PORTS; port++) begin
+      if (latency_sum[port] != latency_sum[0] || latency_max[port] != latency_max[0])
+        fail($sformatf("port %0d latency sum %0d max %0d, port 0 counted %0d and %0d for the same program", port,
+                       latency_sum[port], latency_max[port], latency_sum[0], latency_max[0]));
+      if (offsets[port].size() != offsets[0].size())
+        fail($sformatf("port %0d sent %0d headers, port 0 sent %0d", port, offsets[port].size(), offsets[0].size()));
+      else
+        foreach (offsets[port][k])
+          if (offsets[port][k] - offsets[0][k] > 0.01 || offsets[port][k] - offsets[0][k] < -0.01) begin
+            fail($sformatf("port %0d header %0d at %0.2f ns after its start, port 0 at %0.2f ns", port, k,
+                           offsets[port][k], offsets[0][k]));
+            break;
+          end
+    end
+    expect_reg(REG_INT_STATUS, 32'h0000_00FF, 32'hFFFF_FFFF, "INT_STATUS after the symmetry programs");
   endtask
 
   // START FROM IDLE, COMMAND SHAPES, ONE CORRUPT BEAT
@@ -1886,10 +1956,15 @@ module weta_tgx_tb;
     void'($urandom(seed));
     apb_period = 10.0;
 
-    // links up to 0.7% slow of 250 MHz, each with its own phase
+    // Links up to 0.7% slow of 250 MHz, each with its own phase. The workload runs every link at
+    // exactly 250 MHz and in one phase, so that its ports can be compared cycle for cycle.
     for (int port = 0; port < PORTS; port++) begin
       link_periods[port] = 4.0 * (1.0 + 0.001 * real'((port * 3 + seed) % 8));
       link_phase[port] = 0.37 * port + 0.05 * seed;
+      if (test_name == "workload") begin
+        link_periods[port] = 4.0;
+        link_phase[port] = 0.37 + 0.05 * seed;
+      end
     end
     watchdog_ns = 200000.0;
   endtask
