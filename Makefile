@@ -20,7 +20,8 @@ ORFS_PORT = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/tgx_port/config.mk WORK_HOME=$(
 # earlier stages keep the single slow corner that their databases came from.
 ORFS_PORT_LATE = $(ORFS_PORT) CORNERS='slow fast'
 ORFS_TOP_SYNTH = $(ORFS) DESIGN_CONFIG=$(CURDIR)/flow/weta_tgx/config.mk WORK_HOME=$(TOP)
-ORFS_TOP = $(ORFS_TOP_SYNTH) TGX_PORT_VIEWS=$(PORT_VIEWS)
+ORFS_TOP = $(ORFS_TOP_SYNTH) TGX_PORT_VIEWS=$(PORT_VIEWS) TGX_PORT_GDS=$(PORT_RESULTS)/6_final.gds
+ORFS_TOP_LATE = $(ORFS_TOP) CORNERS='slow fast'
 OPENROAD = openroad -no_init -threads $(NUM_CORES) -exit
 TIMED = /usr/bin/time -f '%e s, %M kB' -a -o
 orfs_value = $$($(1) print-$(2) | sed -n 's/^$(2): //p')
@@ -28,6 +29,7 @@ orfs_value = $$($(1) print-$(2) | sed -n 's/^$(2): //p')
 RTL := $(sort $(wildcard rtl/*.sv))
 LIB_TCL := $(wildcard flow/lib/*.tcl)
 
+.PHONY: cts-top grt-top route-top gds-top handoff signoff signoff-top scan-shift-placed
 .PHONY: all synth-port floorplan-port place-port report-port views-port \
         cts-port report-cts-port grt-port route-port report-route-port gds-port signoff-port \
         synth-top floorplan-top place-top report-top \
@@ -57,7 +59,8 @@ endef
 PORT_SETTINGS := flow/tgx_port/config.mk
 CTS_TCL := flow/tgx_port/clock.tcl flow/tgx_port/setup.tcl $(addprefix flow/lib/,geometry.tcl pins.tcl scan.tcl)
 TOP_SETTINGS := flow/weta_tgx/config.mk
-VIEW_FILES := $(addprefix $(PORT_VIEWS)/,tgx_port.lef tgx_port_SS.lib tgx_port_TT.lib tgx_port_FF.lib)
+VIEW_FILES := $(addprefix $(PORT_VIEWS)/,tgx_port.lef tgx_port_SS.lib tgx_port_TT.lib tgx_port_FF.lib tgx_port_SS.clock)
+TOP_CTS_TCL := $(addprefix flow/weta_tgx/,setup.tcl tree_nets.tcl clock.tcl)
 
 $(PORT)/sums/synth.md5: FORCE
 	$(call stage_sum,SYNTHESIS,$(PORT_SETTINGS),$(RTL) constraints/tgx_port.func.sdc)
@@ -93,9 +96,17 @@ $(TOP)/sums/floorplan.md5: FORCE $(TOP_RESULTS)/1_2_yosys.v $(PORT_VIEWS)/tgx_po
 $(TOP)/sums/pdn.md5: FORCE $(TOP_RESULTS)/2_3_floorplan_tapcell.odb
 	$(call stage_sum,POWER,$(TOP_SETTINGS),$(TOP_RESULTS)/2_3_floorplan_tapcell.odb flow/weta_tgx/pdn.tcl)
 $(TOP)/sums/place.md5: FORCE $(TOP_RESULTS)/2_floorplan.odb
-	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc flow/weta_tgx/place.tcl)
+	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/2_floorplan.odb $(TOP_RESULTS)/2_floorplan.sdc $(addprefix flow/weta_tgx/,setup.tcl place.tcl trunk.tcl) flow/lib/scan.tcl)
 $(TOP)/sums/legal.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb)
+$(TOP)/sums/cts.md5: FORCE $(TOP_RESULTS)/3_5_place_dp.odb
+	$(call stage_sum,CLOCK TREE,$(TOP_SETTINGS),$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/2_floorplan.sdc constraints/weta_tgx.func.sdc $(TOP_CTS_TCL) $(VIEW_FILES))
+$(TOP)/sums/grt.md5: FORCE $(TOP_RESULTS)/4_cts.odb
+	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/weta_tgx/route.tcl)
+$(TOP)/sums/route.md5: FORCE $(TOP_RESULTS)/5_1_grt.odb
+	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc)
+$(TOP)/sums/final.md5: FORCE $(TOP_RESULTS)/5_route.odb
+	$(call stage_sum,FINISHING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(PORT_RESULTS)/6_final.gds)
 $(TOP)/sums/report.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
 	$(call stage_sum,PLACEMENT,$(TOP_SETTINGS),$(TOP_RESULTS)/3_3_place_gp.odb constraints/weta_tgx.func.sdc flow/lib/report.tcl flow/lib/load.tcl flow/lib/image.py)
 
@@ -247,10 +258,82 @@ $(TOP_RESULTS)/3_5_place_dp.odb: $(TOP)/sums/legal.md5
 $(TOP)/reports/placed.txt: $(TOP)/sums/report.md5
 	$(call placed_report,$(TOP),$(ORFS_TOP),constraints/weta_tgx.func.sdc,top,M7,$(TOP_RESULTS)/3_3_place_gp.odb)
 
+$(TOP_RESULTS)/4_cts.odb: $(TOP)/sums/cts.md5
+	$(TIMED) $(TOP)/times/cts.txt $(ORFS_TOP_LATE) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
+
+$(TOP_RESULTS)/5_1_grt.odb: $(TOP)/sums/grt.md5
+	$(TIMED) $(TOP)/times/grt.txt $(ORFS_TOP_LATE) do-5_1_grt
+
+$(TOP_RESULTS)/5_route.odb: $(TOP)/sums/route.md5
+	$(TIMED) $(TOP)/times/route.txt $(ORFS_TOP_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(TOP_RESULTS)/6_final.odb: $(TOP)/sums/final.md5
+	$(TIMED) $(TOP)/times/final.txt $(ORFS_TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 synth-top: $(TOP)/reports/synth.txt
 floorplan-top: $(TOP_RESULTS)/2_floorplan.odb
 place-top: $(TOP_RESULTS)/3_5_place_dp.odb
 report-top: $(TOP)/reports/placed.txt
+cts-top: $(TOP_RESULTS)/4_cts.odb
+grt-top: $(TOP_RESULTS)/5_1_grt.odb
+route-top: $(TOP_RESULTS)/5_route.odb
+gds-top: $(TOP_RESULTS)/6_final.odb
+
+signoff-top: $(TOP_RESULTS)/6_final.odb
+	signoff run signoff/weta_tgx.toml
+
+# SIGN-OFF
+# Both levels from their sources to GDS, the sign-off command at each level
+# and the project's own checks on the final layouts. Every step runs even
+# when one before it fails, and the target fails where any one does.
+SIGNOFF_STEPS := gds-port signoff-port views-port gds-top signoff-top handoff \
+  scan-shift-port scan-shift-top flat-timing trunk-report ir-sum \
+  check-vt check-gating check-resets-x check-floorplan \
+  scan-shift-selftest hierarchy-selftest check-own-selftest
+FINAL_DBS := PORT_PLACED_DB=$(PORT_RESULTS)/6_final.odb TOP_PLACED_DB=$(TOP_RESULTS)/6_final.odb \
+  FLOORPLAN_PORT_DB=$(PORT_RESULTS)/6_final.odb FLOORPLAN_TOP_DB=$(TOP_RESULTS)/6_final.odb
+
+signoff:
+	@mkdir -p build/signoff_steps
+	@passed=0; failed=0; \
+	for step in $(SIGNOFF_STEPS); do \
+	  $(MAKE) --no-print-directory $$step $(FINAL_DBS) > build/signoff_steps/$$step.log 2>&1; status=$$?; \
+	  if [ $$status = 0 ]; then \
+	    passed=$$((passed + 1)); echo "PASS $$step"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step (build/signoff_steps/$$step.log)"; tail -5 build/signoff_steps/$$step.log; \
+	  fi; \
+	  grep -h '^SIGNOFF ' build/signoff_steps/$$step.log; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	[ $$failed = 0 ]
+
+# HAND-OFF VIEWS
+# The block as chip integration takes it: stream, abstract, Liberty at each
+# corner from a session of its own, netlist, parasitics and the constraints
+# of each mode.
+HANDOFF := $(BUILD)/handoff
+
+$(HANDOFF)/abstract.sdc: constraints/weta_tgx.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@
+
+$(TOP)/sums/views.md5: FORCE $(TOP_RESULTS)/6_final.odb $(HANDOFF)/abstract.sdc
+	$(call stage_sum,FINISHING,$(TOP_SETTINGS),$(TOP_RESULTS)/6_final.odb $(HANDOFF)/abstract.sdc $(VIEW_FILES) flow/lib/abstract.tcl flow/lib/load.tcl)
+
+$(HANDOFF)/weta_tgx.lef: $(TOP)/sums/views.md5
+	for corner in SS:WC TT:TC FF:BC; do \
+	  TGX_DB=$(TOP_RESULTS)/6_final.odb TGX_SDC=$(HANDOFF)/abstract.sdc TGX_OUT=$(HANDOFF) TGX_CORNER=$${corner%:*} \
+	    LIB_FILES="$(call orfs_value,$(ORFS_TOP) CORNER=$${corner#*:},LIB_FILES)" \
+	    $(TIMED) $(TOP)/times/views.txt $(OPENROAD) flow/lib/abstract.tcl > $(HANDOFF)/abstract_$${corner%:*}.log 2>&1 \
+	    || { tail -20 $(HANDOFF)/abstract_$${corner%:*}.log; exit 1; }; \
+	done
+
+handoff: $(HANDOFF)/weta_tgx.lef
+	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/weta_tgx.gds
+	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/weta_tgx.v
+	cp constraints/weta_tgx.func.sdc constraints/weta_tgx.shift.sdc $(HANDOFF)/
+	ls -l $(HANDOFF)
 
 # ECO
 # One repair round on a level's latest database (placed for now), written
@@ -278,10 +361,13 @@ CHECK = $(OPENROAD) scripts/check_floorplan.tcl
 
 check-floorplan: check-floorplan-port check-floorplan-top
 
-check-floorplan-port: $(PORT_RESULTS)/3_5_place_dp.odb
+FLOORPLAN_PORT_DB ?= $(PORT_RESULTS)/3_5_place_dp.odb
+FLOORPLAN_TOP_DB ?= $(TOP_RESULTS)/3_5_place_dp.odb
+
+check-floorplan-port: $(FLOORPLAN_PORT_DB)
 	TGX_LEVEL=partition TGX_DB=$< TGX_SETTINGS="flow/common.mk flow/tgx_port/config.mk" $(CHECK)
 
-check-floorplan-top: $(TOP_RESULTS)/3_5_place_dp.odb
+check-floorplan-top: $(FLOORPLAN_TOP_DB)
 	TGX_LEVEL=top TGX_DB=$< TGX_SETTINGS="flow/common.mk flow/weta_tgx/config.mk" $(CHECK)
 
 # The check must refuse a settings file with a 14 um channel.
@@ -298,7 +384,15 @@ early-port: $(PORT_RESULTS)/3_5_place_dp.odb
 early-top: $(TOP_RESULTS)/1_2_yosys.v
 	signoff run signoff/weta_tgx.toml --early $<
 
-ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top check-resets-x check-own-selftest
+# The chains of the placed partition are shifted through, and the shift
+# check must refuse its bad cases on that netlist too.
+$(PORT_RESULTS)/3_5_place_dp.v: $(PORT_RESULTS)/3_5_place_dp.odb flow/lib/write_netlist.tcl
+	TGX_DB=$< TGX_NETLIST=$@ $(OPENROAD) flow/lib/write_netlist.tcl > $(PORT)/logs/write_netlist.log 2>&1
+
+scan-shift-placed: $(PORT_RESULTS)/3_5_place_dp.v
+	$(MAKE) --no-print-directory scan-shift-port scan-shift-selftest SCAN_PORT_NETLIST=$<
+
+ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top scan-shift-placed check-resets-x check-own-selftest
 
 # CONTINUOUS INTEGRATION
 # The function checks of both levels run beside the partition's flow. Each
@@ -306,7 +400,7 @@ ci-flow: check-floorplan-port check-floorplan-selftest early-port early-top chec
 CI_STEPS := signoff-weta_tgx signoff-tgx_port flow
 
 ci-signoff-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants --out build/signoff/ci_$*
+	signoff run signoff/$*.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_$*
 
 ci-flow-step: ci-flow
 
@@ -336,3 +430,5 @@ clean-top:
 FORCE:
 
 include scripts/checks.mk
+include scripts/scan_shift.mk
+include scripts/hierarchy.mk

@@ -639,6 +639,12 @@ Where requests meet
        register; a write to word 3 stores all four words into that
        descriptor, so write words 0 to 3 of a descriptor in order
 
+The ports are symmetric. Started from the same phase of every clock with the
+same descriptors and the same drive responses, and with no shared arbiter
+holding a request of another port, every port sends each beat in the same
+core cycle after its start and reports the same counters and latency
+figures. The testbench checks this with one program run on each port in turn.
+
 Resets
 ------
 

@@ -577,6 +577,39 @@ double-width, double-spacing rule.
    * - skew over every core flop and SRAM clock pin
      - at most 100 ps
 
+The trunk is built by hand ahead of placement and fixed there, so that the
+placer leaves room for it:
+
+- a buffer beside the ``clk_core`` pin drives one buffer at the centre of the
+  clock channel, which feeds two half buffers and four quarter buffers
+  across the width (``BUFx12f`` throughout), so each gate's clock pin is four
+  buffers from the pin;
+- each quarter buffer drives the gates of the two partitions beside it, each
+  gate standing under its partition's clock pin with its ``BUFx4`` beside it;
+  the descriptor gate stands beside port 3's gate and the log gate beside
+  port 4's, on the same two quarter buffers;
+- the descriptor stores have a tree of their own from their gate's buffer,
+  along the row above the SRAMs (a centre buffer, two halves and four
+  quarters, each quarter driving two neighbouring stores), because the tree
+  builder chained buffers across the width and left the outer stores with
+  550 ps of slew;
+- the ungated top takes its own branch from the pin's buffer, rooted just
+  above the keep-out, and the tree builder grows its tree and the trees of
+  the ports' return registers, but never touches the trunk;
+- each port's 259 return registers are placed in rows under their
+  partition and fixed, so that the port gate's tree stays local;
+- the context store's clock pin is taken off the ungated net before the tree
+  is built and hung on the nearest leaf buffer of the ungated tree.
+
+After the trees are built, every branch is padded to the slowest one with a
+chain of identical ``BUFx4`` buffers at its root, one at a time until the
+next would overshoot. A partition's branch counts its pin's arrival plus the
+partition's own mean insertion, which its timing view records at each
+corner. The router takes every clock net without register clock pins (the
+trunk, the gates' branches and the upper tree levels) on M6 and M7, and the
+trunk and the descriptor stores' tree carry a double-width, double-spacing
+rule.
+
 Link clocks go from their north pins straight into their partition, with at
 most 350 ps of insertion and 80 ps of skew inside it.
 

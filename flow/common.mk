@@ -33,6 +33,11 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # CLOCK TREE
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-export HOLD_SLACK_MARGIN = 8
+# Hold inside a partition reads a few picoseconds worse in flat timing than
+# in the partition alone, and the first routed partition kept only 6 ps at
+# FF with a margin of 8. A margin of 20 needed more hold buffers than repair
+# may insert (RSZ-0060, 5,553 on the scan inputs alone), so repair aims 12 ps
+# clear.
+export HOLD_SLACK_MARGIN = 12
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)

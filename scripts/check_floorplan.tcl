@@ -286,8 +286,12 @@ if {$level eq "partition"} {
   set core [$block getCoreArea]
   set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
   set cell_area 0.0
+  # Filler and decap cells of a routed block fill the rest of the rows.
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[regexp {^(FILLER|DECAP)} [$master getName]]} {
+      continue
+    }
     set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
   }
   set utilization [expr {100.0 * $cell_area / $core_area}]

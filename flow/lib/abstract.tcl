@@ -11,8 +11,31 @@ extract_parasitics -ext_model_file [file join $::env(FLOW_HOME) platforms asap7 
 set_clock_latency -source 0 [all_clocks]
 
 set design [[ord::get_db_block] getName]
-write_timing_model -library_name ${design}_$::env(TGX_CORNER) \
-  [file join $::env(TGX_OUT) ${design}_$::env(TGX_CORNER).lib]
+set liberty [file join $::env(TGX_OUT) ${design}_$::env(TGX_CORNER).lib]
+write_timing_model -library_name ${design}_$::env(TGX_CORNER) $liberty
+
 if {$::env(TGX_CORNER) eq "SS"} {
   write_abstract_lef -bloat_occupied_layers [file join $::env(TGX_OUT) $design.lef]
 }
+
+write_spef [file join $::env(TGX_OUT) ${design}_$::env(TGX_CORNER).spef]
+
+# CLOCK INSERTION
+# Mean arrival at the registers' clock pins for each clock that has any,
+# from the pin.
+# The top pads its own sinks on the partitions' gated branches to the core
+# figure.
+set insertion [open [file join $::env(TGX_OUT) ${design}_$::env(TGX_CORNER).clock] w]
+foreach clock [all_clocks] {
+  set arrivals {}
+  foreach pin [all_registers -clock $clock -clock_pins] {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+  if {![llength $arrivals]} {
+    continue
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  puts $insertion [format "%s %.2f %.2f %.2f %d" [get_name $clock] $mean \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [llength $arrivals]]
+}
+close $insertion

@@ -1,15 +1,202 @@
 source $::env(TGX_BLOCK_DIR)/setup.tcl
 
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock buffers and sinks below a net, through the buffers that the tree
+# builder and this script add.
+proc tree_below {net} {
+  set buffers {}
+  set sinks {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set output [$inst findITerm Y]
+      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
+        lappend buffers $inst
+        lappend pending [$output getNet]
+      } else {
+        lappend sinks $iterm
+      }
+    }
+  }
+  return [list $buffers $sinks]
+}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  error "net [$net getName] has no driver"
+}
+
+proc arrival {iterm} {
+  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+  set total 0.0
+  foreach iterm $iterms {
+    set total [expr {$total + [arrival $iterm]}]
+  }
+  return [expr {$total / [llength $iterms]}]
+}
+
+# SCAN ENABLE
+# Case analysis holds scan_en constant in both modes, so repair skips its net
+# and leaves every scan flop's SE and every gate's test enable on the port.
+# It is lifted for one repair to build a buffer tree, and the constraints
+# read below set it again.
+unset_case_analysis [get_ports scan_en]
+repair_design
+
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the port delays count from the registers' mean
 # clock arrival, so the constraints are read again.
 set ::clock_tree_built 1
 read_sdc $::env(TGX_SDC)
+
+# CONTEXT STORE CLOCK
+# On the leaf buffer of the ungated tree nearest to its clock pin.
+set sram [$block findInst u_ctx_ram.u_macro]
+set sram_clock [$sram findITerm clk]
+lassign [$sram_clock getAvgXY] found pin_x pin_y
+set nearest {}
+foreach buffer [lindex [tree_below [$block findNet trunk_ungated_out]] 0] {
+  set leaf 0
+  foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+    if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    continue
+  }
+  lassign [$buffer getLocation] x y
+  set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+  if {$nearest eq {} || $distance < [lindex $nearest 0]} {
+    set nearest [list $distance $buffer]
+  }
+}
+if {$nearest eq {}} {
+  error "no leaf buffer on the ungated tree"
+}
+$sram_clock connect [[[lindex $nearest 1] findITerm Y] getNet]
+utl::report "Context store clock on [[lindex $nearest 1] getName], [expr {[lindex $nearest 0] / double($dbu)}] um away"
+
 estimate_parasitics -placement
 
+# PADDING
+# Every core sink should see the same insertion. A partition's registers see
+# the arrival at its clock pin plus the partition's own tree, as its view
+# records it. The slowest branch sets the target, and every other branch
+# gets a chain of identical buffers between its driver and its loads, one
+# buffer at a time until the next would overshoot.
+set views [open [file join $::env(TGX_PORT_VIEWS) tgx_port_SS.clock]]
+set port_insertion {}
+while {[gets $views line] >= 0} {
+  if {[lindex $line 0] eq "core"} {
+    set port_insertion [lindex $line 1]
+  }
+}
+close $views
+if {$port_insertion eq {}} {
+  error "no core insertion in the partition's view"
+}
+
+# branch: {root net, loads to pad, sinks, delay after the sinks}. The tree
+# builder puts a partition's clock pin below a buffer of its own. The pin
+# goes back onto its gate buffer's net, so that pads for the port's return
+# registers never delay it.
+set branches {}
+foreach region {ungated desc log port0 port1 port2 port3 port4 port5 port6 port7} {
+  set root [$block findNet [expr {$region eq "ungated" ? "trunk_ungated_out" : "gate_buffer_${region}_out"}]]
+  set partition [$block findInst u_$region]
+  set partition_pin {}
+  if {$partition ne "NULL"} {
+    set partition_pin [$partition findITerm clk_core]
+    set old_net [$partition_pin getNet]
+    if {$old_net ne $root} {
+      $partition_pin disconnect
+      $partition_pin connect $root
+      if {[llength [$old_net getITerms]] == 1} {
+        set orphan [driver_of $old_net]
+        odb::dbInst_destroy $orphan
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  set loads {}
+  foreach iterm [$root getITerms] {
+    if {![$iterm isOutputSignal] && $iterm ne $partition_pin} {
+      lappend loads $iterm
+    }
+  }
+  set sinks {}
+  foreach iterm [lindex [tree_below $root] 1] {
+    if {$iterm ne $partition_pin} {
+      lappend sinks $iterm
+    }
+  }
+  if {[llength $loads]} {
+    dict set branches $region [list $root $loads $sinks 0.0]
+  }
+  if {$partition_pin ne {}} {
+    dict set branches u_$region [list $root [list $partition_pin] [list $partition_pin] $port_insertion]
+  }
+}
+
+estimate_parasitics -placement
+
+set target 0.0
+dict for {branch entry} $branches {
+  lassign $entry root loads sinks offset
+  set target [expr {max($target, [mean_arrival $sinks] + $offset)}]
+}
+utl::report [format "Padding target %.1f ps, partitions' own tree %.1f ps" $target $port_insertion]
+
+dict for {branch entry} $branches {
+  lassign $entry root loads sinks offset
+  lassign [[driver_of $root] getLocation] x y
+  set before [expr {[mean_arrival $sinks] + $offset}]
+  set pads 0
+  set step $::pad_nominal
+  while {$target - [mean_arrival $sinks] - $offset > $step / 2} {
+    set short [expr {$target - [mean_arrival $sinks] - $offset}]
+    set pad_name pad_${branch}_$pads
+    insert_buffer -buffer_cell $::pad_buffer -net [$root getName] \
+      -load_pins [lmap iterm $loads {sta::find_pin [$iterm getName]}] \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+      -buffer_name $pad_name -net_name ${pad_name}_out
+    set pad [driver_of [[lindex $loads 0] getNet]]
+    set loads [list [$pad findITerm A]]
+    set step [expr {$short - ($target - [mean_arrival $sinks] - $offset)}]
+    incr pads
+  }
+  utl::report [format "Branch %-13s %4d sinks, %2d pads, mean insertion %.1f -> %.1f ps" \
+    $branch [llength $sinks] $pads $before [expr {[mean_arrival $sinks] + $offset}]]
+}
+
+# TRUNK WIRES
+# Double width and double spacing from the pin to the gates, and on the
+# descriptor stores' tree.
+create_ndr -name trunk -width *2 -spacing *2
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {([string match trunk_*_out $name] && $name ne "trunk_ungated_out") || [string match desc_tree_*_out $name]} {
+    assign_ndr -ndr trunk -net $name
+  }
+}
+
 # TRUNK REPORT
-# Arrival at the input and output of every regional gate: 230 ps at the
-# inputs with 20 ps of spread, and 30 ps of spread at the outputs.
+# Arrival at the input and output of every regional gate.
 set trunk [open [file join $::env(REPORTS_DIR) trunk.txt] w]
 foreach side {CLK GCLK} {
   set arrivals {}

@@ -40,10 +40,22 @@ export PDN_TCL = $(TGX_BLOCK_DIR)/pdn.tcl
 
 # PLACEMENT
 # The top's congestion comes from the buses that meet at the centre, not
-# from cell density, so routability-driven inflation only loops here.
-export PLACE_DENSITY = 0.55
+# from cell density, so routability-driven inflation only loops here. A low
+# target density spreads the centre's logic instead: global routing of the
+# placed top overflowed 5,121 times at 0.55 and 652 times at 0.35.
+export PLACE_DENSITY = 0.30
 export GPL_ROUTABILITY_DRIVEN = 0
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TGX_BLOCK_DIR)/place.tcl
 
 # CLOCK TREE
+# The partitions' views and the SRAM join both corners of the repair.
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(SRAM_LIB) $(TGX_PORT_VIEWS)/tgx_port_SS.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(SRAM_LIB) $(TGX_PORT_VIEWS)/tgx_port_FF.lib
+export PRE_CTS_TCL = $(TGX_BLOCK_DIR)/tree_nets.tcl
 export POST_CTS_TCL = $(TGX_BLOCK_DIR)/clock.tcl
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(TGX_BLOCK_DIR)/route.tcl
+
+# FINISHING
+export ADDITIONAL_GDS = $(TGX_PORT_GDS)

@@ -11,3 +11,12 @@ set ::sync_first_stage {*stage1*}
 # FLOORPLAN
 set ::keepout_size {45.0 35.0}
 set ::channel_height 12.0
+
+# CLOCK TRUNK
+set ::gate_row_gap 1.62                    ;# um below the partitions, past their row halo
+set ::trunk_buffer BUFx12f_ASAP7_75t_L
+set ::gate_buffer BUFx4_ASAP7_75t_L
+set ::pad_buffer BUFx4_ASAP7_75t_L
+set ::desc_tree_row 89.0                  ;# um, the row above the SRAMs for the descriptor stores' tree
+set ::return_pitch 2.0                    ;# um between return registers along a row
+set ::pad_nominal 15.0                    ;# ps, a pad buffer at the slow corner

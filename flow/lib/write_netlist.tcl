@@ -1,0 +1,2 @@
+read_db $::env(TGX_DB)
+write_verilog $::env(TGX_NETLIST)
