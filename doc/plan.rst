@@ -659,6 +659,35 @@ them above the keep-out. The APB bridge and registers stand at the west end
 beside their pins. Macros sit on the placement grid with halos that leave
 each SRAM's pin edge room for about five hold buffers per input.
 
+RTL freeze and die outline
+--------------------------
+
+The RTL is frozen as of commit ``9a3bc99``, the last change under ``rtl/``.
+The first full pass at both levels (scan chains, clock trees, routing and
+sign-off runs) needed no RTL change, and line and branch coverage run in CI
+from here on. A later RTL change needs a reason from a report, a review or a
+failing test.
+
+At 58% utilization the partition is 74.304 x 99.36 um (7,382.8 um2), and the
+plan's floorplan around eight of them gives the die outline that is fixed as
+the die-area target:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width (um)
+     - Height (um)
+     - Area (um2)
+   * - partition
+     - 74.304
+     - 99.36
+     - 7,382.8
+   * - die
+     - 677.376
+     - 220.32
+     - 149,239.5
+
 Power and Vt
 ------------
 

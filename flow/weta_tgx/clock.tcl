@@ -184,17 +184,6 @@ dict for {branch entry} $branches {
     $branch [llength $sinks] $pads $before [expr {[mean_arrival $sinks] + $offset}]]
 }
 
-# TRUNK WIRES
-# Double width and double spacing from the pin to the gates, and on the
-# descriptor stores' tree.
-create_ndr -name trunk -width *2 -spacing *2
-foreach net [$block getNets] {
-  set name [$net getName]
-  if {([string match trunk_*_out $name] && $name ne "trunk_ungated_out") || [string match desc_tree_*_out $name]} {
-    assign_ndr -ndr trunk -net $name
-  }
-}
-
 # TRUNK REPORT
 # Arrival at the input and output of every regional gate.
 set trunk [open [file join $::env(REPORTS_DIR) trunk.txt] w]

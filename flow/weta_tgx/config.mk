@@ -55,7 +55,11 @@ export PRE_CTS_TCL = $(TGX_BLOCK_DIR)/tree_nets.tcl
 export POST_CTS_TCL = $(TGX_BLOCK_DIR)/clock.tcl
 
 # ROUTING
+# The centre column between the context and log stores keeps some overflow
+# that more global iterations do not remove, so the detailed router takes it.
 export PRE_GLOBAL_ROUTE_TCL = $(TGX_BLOCK_DIR)/route.tcl
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_step 4 -allow_congestion -verbose
+export PRE_DETAIL_ROUTE_TCL = $(TGX_BLOCK_DIR)/detail_route.tcl
 
 # FINISHING
 export ADDITIONAL_GDS = $(TGX_PORT_GDS)

@@ -80,16 +80,25 @@ foreach inst [instances_of fakeram_256x128] {
 }
 
 # DRIVE PORTS
-# Over their own partition and half of each channel beside it, on M7, in the
-# partition's own pin order, so that each port's wires drop straight down.
+# Each port's transmit group (with its link reset) stands over the channel
+# or margin west of its partition and its receive group over the one east of
+# it, reaching 2 um over the partition's edge, in the partition's own pin
+# order. Every port needs a top-level buffer, which can stand only in the
+# channels, so a wire runs once along M6 from the channel to the
+# partition's pin. Pins spread over the partition instead sent each wire
+# along M6 twice, out to its buffer and back, and the top strip over the
+# partitions overflowed.
+set die_right [expr {$die_width - 0.6}]
 foreach inst [instances_of tgx_port] {
   regexp {u_port([0-9]+)$} [$inst getName] -> port
-  set x0 [expr {$margin + $port * $port_pitch - $::env(PORT_CHANNEL) / 2 + 0.6}]
-  set x1 [expr {$x0 + $port_pitch - 1.2}]
-  set middle [expr {$margin + $port * $port_pitch + $port_width / 2}]
-  place_pin_row [ports_in_order "p${port}_link_rst_n p${port}_tx_*"] north M7 $x0 [expr {$middle - 0.6}]
+  set left [expr {$margin + $port * $port_pitch}]
+  set right [expr {$left + $port_width}]
+  set middle [expr {$left + $port_width / 2}]
+  set tx_from [expr {$port == 0 ? 0.6 : $left - $::env(PORT_CHANNEL) / 2 + 0.3}]
+  set rx_to [expr {$port == 7 ? $die_right : $right + $::env(PORT_CHANNEL) / 2 - 0.3}]
+  place_pin_row [ports_in_order "p${port}_link_rst_n p${port}_tx_*"] north M7 $tx_from [expr {$left + $::drive_pin_reach}]
   place_pin_row p${port}_link_clk north M7 [expr {$middle - 0.04}] [expr {$middle + 0.04}]
-  place_pin_row [ports_in_order "p${port}_rx_*"] north M7 [expr {$middle + 0.6}] $x1
+  place_pin_row [ports_in_order "p${port}_rx_*"] north M7 [expr {$right - $::drive_pin_reach}] $rx_to
 }
 
 # WEST EDGE

@@ -11,6 +11,7 @@ set ::sync_first_stage {*stage1*}
 # FLOORPLAN
 set ::keepout_size {45.0 35.0}
 set ::channel_height 12.0
+set ::drive_pin_reach 2.0                 ;# um that a drive port's pins reach over its partition
 
 # CLOCK TRUNK
 set ::gate_row_gap 1.62                    ;# um below the partitions, past their row halo

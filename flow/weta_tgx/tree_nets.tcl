@@ -35,4 +35,6 @@ foreach name $tree_nets {
     error "no clock net $name"
   }
 }
-set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST)]
+# The tree builder's default rule on its root nets made global routing drop
+# rules one net at a time, with a full reroute each, once the top overflowed.
+set ::env(CTS_ARGS) [list -clk_nets $tree_nets -sink_clustering_enable -buf_list $::env(CTS_BUF_LIST) -apply_ndr none]

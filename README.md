@@ -12,57 +12,65 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level after global placement](runs/weta_tgx_placed.png)
 
-The block is **not signed off**. The partition `tgx_port` is routed, and its
-whole sign-off run gives SIGNOFF PASS at commit `fd1da61`
-([partition sign-off](runs/partition_signoff.rst)); scan chains are not
-stitched yet, so that run takes the scan ports as inserted later. The top
-has been carried through placement only: its clock trunk, routing and
-sign-off run are the next stage, and only a run of both levels together can
-sign the block off.
+The block is **not signed off**. The partition `tgx_port` is routed with its
+scan chains stitched, and its whole sign-off run gives SIGNOFF PASS at commit
+`f8c0750` ([partition hold margin](runs/partition_hold_margin.rst)). The top
+has its planned clock trunk and its clock trees built and padded
+([clock trunk](runs/top_clock_trunk.rst)); its routing, its whole sign-off
+run, flat timing and the trunk report on the routed layout are still to
+come, and only a run of both levels together can sign the block off. The RTL
+is frozen as of commit `9a3bc99`, with the die outline fixed at
+677.376 x 220.32 um (149,239.5 um2); the design plan gives the derivation.
 
 ## Targets and results
 
 Each figure names the run that made it (records in `runs/`), all with
 `HOLD_DEPTH = 23`. The partition's figures are sign-off's own, on the routed
-and extracted layout. The top's come from its placement at commit `87bad5c`,
-with ideal clocks and estimated parasitics, so they are estimates.
+and extracted layout. The top's come from its placement and its clock stage
+with estimated parasitics, so they are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns | +113.3 ps routed, extracted (sign-off) | [partition sign-off](runs/partition_signoff.rst) |
-| Core clock, setup at SS, top | 1.25 ns, WNS at least -62 ps at placement | +43.5 ps | [first placement](runs/first_placement.rst) |
-| Hold at SS and FF, partition | 0 ps | +20.9 ps at SS, +5.5 ps at FF (sign-off) | [partition sign-off](runs/partition_signoff.rst) |
-| Hold at SS and FF, top | 0 ps | not measured (no clock tree yet) | open |
+| Core clock, setup at SS, partition | 1.25 ns | +113.3 ps routed, extracted (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
+| Core clock, setup at SS, top | 1.25 ns, WNS at least -62 ps at placement | +50.6 ps at placement | `make report-top` at commit `f8c0750`, [clock trunk](runs/top_clock_trunk.rst) |
+| Hold at SS, TT and FF, partition | 0 ps | +32.0, +17.5 and +9.2 ps (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
+| Hold, top and flat across the hierarchy | 0 ps | not measured (top not routed) | open |
 | Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench, `+test=workload` |
-| Partition size | about 24,000 cells | 24,016 logic cells at synthesis, 25,317 placed | [hold buffer sizing](runs/hold_depth_sizing.rst) |
-| Top size | about 16,000 cells | 27,997 logic cells at synthesis, 35,326 placed | [first placement](runs/first_placement.rst) |
-| Partition utilization | 58% | 58.5% routed (sign-off) | [partition sign-off](runs/partition_signoff.rst) |
-| Channels between partitions | at most 12 um | 10.368 um | floorplan check |
-| Core insertion, skew, gate spread | 600 ps, 100 ps, 30 ps | top trunk not built; inside the partition a mean of 189 ps from its pin at SS (budget 250 ps) | [partition sign-off](runs/partition_signoff.rst) |
-| Link insertion and skew | 350 ps, 80 ps | mean 160 ps at SS; skew over both partition clocks 25.1 ps | [partition sign-off](runs/partition_signoff.rst) |
-| Static IR drop, partition | 0.5% | 0.052% (own pins, ideal supplies) | [partition sign-off](runs/partition_signoff.rst) |
+| Partition size | about 24,000 cells | 24,128 logic cells, 29,349 placed (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
+| Top size | about 16,000 cells | 27,978 logic cells, 35,257 placed before the tree | [first placement](runs/first_placement.rst), `make report-top` |
+| Partition utilization | 58% | 58.0% placed, 59.4% routed (hold repair) | [partition hold margin](runs/partition_hold_margin.rst) |
+| Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
+| Core insertion and skew, partitions included | 600 ps, 100 ps | clock stage at SS: branch means 499.6 to 518.9 ps (estimate); routed figure not measured | [clock trunk](runs/top_clock_trunk.rst) |
+| Regional gate outputs, spread | 30 ps | 3.6 ps at SS, clock stage (estimate); gate inputs 2.9 ps | [clock trunk](runs/top_clock_trunk.rst) |
+| Link insertion and skew | 350 ps, 80 ps | mean 160 ps at SS, skew 28.6 ps over both partition clocks (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
+| Static IR drop, partition | 0.5% | 0.047% (own pins, ideal supplies) | [partition hold margin](runs/partition_hold_margin.rst) |
+| Static IR drop, top and summed | 1.5% top, 2% summed | not run | open |
 | Gated core flops | at least 85% | 88.7% at synthesis | [gated flops](runs/gated_flops.rst) |
 | SLVT cells | at most 35% | 0% at placement | [first placement](runs/first_placement.rst), `make check-vt` |
 | No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples at `7e49bd8` | `make check-resets-x` |
-| Static IR drop, top and summed | 1.5% top, 2% summed | not run | open |
-| Mutants, top | 26 of 30, 14 of 20 | 25 of 30, 18 of 20 | `signoff run --only mutants` |
-| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | `signoff run --only mutants` |
-| Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | `signoff run --only coverage` |
+| Scan chains, shift simulation | every chain, every scan flop | partition: 2 chains, 5,269 of 5,269 flops (routed); top as placed: 18 chains, 49,200 of 49,200 | `make scan-shift-port`, `make scan-shift-top` |
+| Mutants, top | 26 of 30, 14 of 20 | 26 of 30, 19 of 20 | `signoff run --only mutants` at commit `4e2aaac` |
+| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | [partition hold margin](runs/partition_hold_margin.rst) |
+| Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | `signoff run --only coverage`, in CI |
 
 Open items, each also in `signoff/pending` where the sign-off command
-judges it. The top's RTL changed after the placement run (gated return
-registers, the link-reset-needed port), so its placed figures will be
-renewed by the next run.
+judges it:
 
+- The top is not routed yet. Global routing of the padded top overflows in
+  the column of logic between the context and log stores above the
+  keep-out, and over the partitions' north strip where the drive ports meet
+  their buffers ([clock trunk](runs/top_clock_trunk.rst)).
+- The partition's routed utilization is 59.4% against the 58% that sized it.
 - The top holds about 28,000 logic cells against the plan's 16,000. Most of
   the excess is some 4,000 boundary flops that register the 85- to 128-bit
   payloads beside each partition. The planned size is corrected to this
   figure, not padded or cut.
-- Global routing of the top overflows by about 5,100 at placement, where the
-  eight ports' tag, lookup and log buses meet the pool and arbiter above the
-  keep-out.
-- One top-level mutant short of the bar (25 of 30). The survivors are listed
-  in `signoff/pending` with the reason each one is not seen at the ports.
+- Four top-level mutants survive, each invisible at the ports and
+  registers at the specified clocks: APB write-data bit 10 toggling after
+  capture (the core side copies the word within 5 ns), the register block's
+  wait for the pool's limit check (it always answers in one cycle), a
+  redundant idle term of the frame builder, and bit 30 of a command counter
+  (2^30 commands away).
 
 ## Using it
 
