@@ -77,6 +77,9 @@ document, Ports) shift in their own clock domains with no lockup latch.
 Hand-off views
 --------------
 
-``make views`` builds the GDS, the LEF abstract, Liberty at SS and FF, the
-netlist, SPEF and the SDC of both modes, and the trunk report of insertion
-delay and skew at every regional gate and leaf group.
+``make handoff`` builds the views in ``build/handoff``: the GDS, the LEF
+abstract, Liberty at SS, TT and FF, each written in a session of its own
+from constraints without a driving cell, the netlist, SPEF and the SDC of
+both modes. ``make trunk-report`` gives the insertion delay and skew at every
+regional gate and leaf group at every corner in both modes, read from the
+routed layouts of both levels.

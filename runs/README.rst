@@ -89,3 +89,23 @@ taps aside.
      - 0
      - 0
      - 4,131
+   * - `partition_hold_margin <partition_hold_margin.rst>`_
+     - f8c0750
+     - partition
+     - GDS, whole sign-off run (PASS, recorded)
+     - +113.3
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 4,196
+   * - `top_clock_trunk <top_clock_trunk.rst>`_
+     - f8c0750
+     - top
+     - clock trees, padding and repair; global route stopped
+     - +50.6 (placement)
+     - 0
+     - 
+     - 1,947 (trial)
+     - not run
+     - 5,129 (placement)

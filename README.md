@@ -81,11 +81,16 @@ SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command, 6 to 9 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,mutants` at both levels, the partition's flow through placement, the floorplan checks and `signoff run --early` at both levels |
+| `make ci` | the landing checks (the test command, about 12 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run --early` at both levels |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and every own check on the final layouts (hours; outside CI) |
+| `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top needs the partition's views, `make views-port`) |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
-| `make check-floorplan` | holds the placed levels to the floorplan targets |
-| `make check-own`, `make check-own-selftest` | the project's own checks (reset simulation in Icarus, Vt mix, gated flops) and their refusal of the bad cases in `tests/cases/` |
+| `make handoff` | the block's views for chip integration in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode |
+| `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
+| `make scan-shift-port`, `make scan-shift-top` | shift simulation through every chain of the final netlists (Verilator) |
+| `make flat-timing`, `make trunk-report`, `make ir-sum` | flat timing across the hierarchy, the core clock trunk report and the summed IR drop, from both levels' sign-off runs |
+| `make check-own`, `make check-own-selftest`, `make scan-shift-selftest`, `make hierarchy-selftest` | the other own checks (reset simulation in Icarus, Vt mix, gated flops) and the refusal of every own check's bad case in `tests/cases/` |
 
 `build/` holds every database and report and is never committed. Each
 stage runs again only when the content of its inputs changes.
