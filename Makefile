@@ -102,7 +102,7 @@ $(TOP)/sums/legal.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
 $(TOP)/sums/cts.md5: FORCE $(TOP_RESULTS)/3_5_place_dp.odb
 	$(call stage_sum,CLOCK TREE,$(TOP_SETTINGS),$(TOP_RESULTS)/3_5_place_dp.odb $(TOP_RESULTS)/2_floorplan.sdc constraints/weta_tgx.func.sdc $(TOP_CTS_TCL) $(VIEW_FILES))
 $(TOP)/sums/grt.md5: FORCE $(TOP_RESULTS)/4_cts.odb
-	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc flow/weta_tgx/route.tcl)
+	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix flow/weta_tgx/,route.tcl global_route.tcl))
 $(TOP)/sums/route.md5: FORCE $(TOP_RESULTS)/5_1_grt.odb
 	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/weta_tgx/detail_route.tcl)
 $(TOP)/sums/final.md5: FORCE $(TOP_RESULTS)/5_route.odb
@@ -262,7 +262,9 @@ $(TOP_RESULTS)/4_cts.odb: $(TOP)/sums/cts.md5
 	$(TIMED) $(TOP)/times/cts.txt $(ORFS_TOP_LATE) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/sums/grt.md5
-	$(TIMED) $(TOP)/times/grt.txt $(ORFS_TOP_LATE) do-5_1_grt
+	rm -f $@
+	$(TIMED) $(TOP)/times/grt.txt $(ORFS_TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/weta_tgx/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
 
 # Detailed routing of the top takes eight threads, pinned like the rest.
 ROUTE_CORES := 8
