@@ -109,3 +109,13 @@ taps aside.
      - 1,947 (trial)
      - not run
      - 5,129 (placement)
+   * - `top_route <top_route.rst>`_
+     - 42ee9eb
+     - top
+     - global route (overflow kept), detailed route started
+     - -651.5 (global route)
+     - 
+     - -379.5 (global route)
+     - 496
+     - 
+     - 

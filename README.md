@@ -16,9 +16,11 @@ The block is **not signed off**. The partition `tgx_port` is routed with its
 scan chains stitched, and its whole sign-off run gives SIGNOFF PASS at commit
 `f8c0750` ([partition hold margin](runs/partition_hold_margin.rst)). The top
 has its planned clock trunk and its clock trees built and padded
-([clock trunk](runs/top_clock_trunk.rst)); its routing, its whole sign-off
-run, flat timing and the trunk report on the routed layout are still to
-come, and only a run of both levels together can sign the block off. The RTL
+([clock trunk](runs/top_clock_trunk.rst)) and is globally routed with
+overflow left ([top route](runs/top_route.rst)); its detailed route, its
+whole sign-off run, flat timing and the trunk report on the routed layout
+are still to come, and only a run of both levels together can sign the
+block off. The RTL
 is frozen as of commit `9a3bc99`, with the die outline fixed at
 677.376 x 220.32 um (149,239.5 um2); the design plan gives the derivation.
 
@@ -56,10 +58,13 @@ with estimated parasitics, so they are estimates.
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- The top is not routed yet. Global routing of the padded top overflows in
-  the column of logic between the context and log stores above the
-  keep-out, and over the partitions' north strip where the drive ports meet
-  their buffers ([clock trunk](runs/top_clock_trunk.rst)).
+- The top's global route keeps 496 overflows in the column of logic
+  between the context and log stores above the keep-out, and on its
+  parasitics setup misses by 651 ps (the register read path, detoured) and
+  hold by 379 ps (clock nets held to the crowded M6 and M7). The detailed
+  route of that database is the first full pass; the floorplan of the
+  centre, the register read path and the clock layers are the next work
+  ([top route](runs/top_route.rst)).
 - The partition's routed utilization is 59.4% against the 58% that sized it.
 - The top holds about 28,000 logic cells against the plan's 16,000. Most of
   the excess is some 4,000 boundary flops that register the 85- to 128-bit
