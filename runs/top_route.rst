@@ -43,3 +43,38 @@ Two causes show in the paths:
 
 The detailed route went ahead on this global route, so that every check of
 a whole sign-off run could be read once, however dirty.
+
+Trunk report on the global route
+--------------------------------
+
+``make trunk-report`` read the global-routed top (netlist written without
+taps, parasitics from ``estimate_parasitics -global_routing``, the same
+file for every corner) with the partition's sign-off netlist and SPEF in
+each copy. These figures are estimates and the run is not the hand-off
+report, which must read the routed top::
+
+    func SS
+      port2    u_gate_port2.u_cell      CLK      547.3    483.9    515.6
+      port7    u_gate_port7.u_cell      CLK      395.3    349.5    372.4
+      gate input spread 147.8 ps (budget 20), output spread 160.0 ps (limit 30)
+      group     sinks   min_ps  mean_ps   max_ps  skew_ps inside  in_mean top_mean
+      ungated    4879    486.5    535.0    634.6    148.1
+      desc          8    903.8    919.7    951.8     48.0
+      port0      4765    659.4    738.9    755.8     96.5   4506    743.4    661.9
+      core      43008    486.5    739.8    951.8    465.4
+    limit missed, func SS: core insertion 951.8 ps over 600
+    limit missed, func SS: core skew 465.4 ps over 100
+
+The gates on the quarter buffer west of the centre (ports 2 and 3 and the
+descriptor stores) arrive 130 ps after the rest: that quarter's trunk net
+crosses the congested centre and was routed round it. Link insertion and
+skew inside each copy are within their limits at every corner (at most
+183 ps and 28.6 ps at SS).
+
+A second cause is the partition's own insertion. The padding counted
+121 ps, which the partition's view measured from an ideal edge at its pin;
+in flat timing the partition's registers sit 81 ps after the top's return
+registers of the same port (``in_mean`` against ``top_mean``), about the
+difference that sign-off's mean arrival inside the partition (189 ps with a
+driving cell) shows too. The view's figure should be measured with the edge
+rate that the gate buffer gives.
