@@ -15,8 +15,10 @@ hierarchy_liberty = --liberty $(1) "$(call orfs_value,$(ORFS_TOP_SYNTH) CORNER=$
 HIERARCHY_LIBERTY = $(call hierarchy_liberty,SS,WC) $(call hierarchy_liberty,TT,TC) $(call hierarchy_liberty,FF,BC)
 HIERARCHY_LEVELS = --top $(TOP_SIGNOFF) --partition $(PORT_SIGNOFF)
 
+# The partitions' own crossing bounds, which only a flat session sees.
 flat-timing:
-	python3 scripts/flat_timing.py $(HIERARCHY_LEVELS) $(HIERARCHY_LIBERTY) --out $(HIERARCHY_OUT)/flat_timing
+	python3 scripts/flat_timing.py $(HIERARCHY_LEVELS) $(HIERARCHY_LIBERTY) \
+	  --extra-sdc constraints/weta_tgx.flat.sdc --out $(HIERARCHY_OUT)/flat_timing
 
 trunk-report:
 	python3 scripts/trunk_report.py $(HIERARCHY_LEVELS) $(HIERARCHY_LIBERTY) --out $(HIERARCHY_OUT)/trunk_report

@@ -42,8 +42,8 @@ with estimated parasitics, so they are estimates.
 | Top size | about 16,000 cells | 27,978 logic cells, 35,257 placed before the tree | [first placement](runs/first_placement.rst), `make report-top` |
 | Partition utilization | 58% | 58.0% placed, 59.4% routed (hold repair) | [partition hold margin](runs/partition_hold_margin.rst) |
 | Channels between partitions | at most 12 um | 10.368 um | `make check-floorplan` |
-| Core insertion and skew, partitions included | 600 ps, 100 ps | clock stage at SS: branch means 499.6 to 518.9 ps (estimate); routed figure not measured | [clock trunk](runs/top_clock_trunk.rst) |
-| Regional gate outputs, spread | 30 ps | 3.6 ps at SS, clock stage (estimate); gate inputs 2.9 ps | [clock trunk](runs/top_clock_trunk.rst) |
+| Core insertion and skew, partitions included | 600 ps, 100 ps | clock stage at SS: branch means 499.6 to 518.9 ps; on the global route 951.8 ps and 465.4 ps (trunk report, estimate); routed figure not measured | [clock trunk](runs/top_clock_trunk.rst), [top route](runs/top_route.rst) |
+| Regional gate outputs, spread | 30 ps | 3.6 ps at SS at the clock stage, 160.0 ps on the global route (estimates) | [clock trunk](runs/top_clock_trunk.rst), [top route](runs/top_route.rst) |
 | Link insertion and skew | 350 ps, 80 ps | mean 160 ps at SS, skew 28.6 ps over both partition clocks (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
 | Static IR drop, partition | 0.5% | 0.047% (own pins, ideal supplies) | [partition hold margin](runs/partition_hold_margin.rst) |
 | Static IR drop, top and summed | 1.5% top, 2% summed | not run | open |
@@ -86,7 +86,7 @@ SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command, about 12 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run --early` at both levels |
+| `make ci` | the landing checks (the test command, 8 to 12 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run --early` at both levels |
 | `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and every own check on the final layouts (hours; outside CI) |
 | `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top needs the partition's views, `make views-port`) |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
