@@ -78,3 +78,26 @@ registers of the same port (``in_mean`` against ``top_mean``), about the
 difference that sign-off's mean arrival inside the partition (189 ps with a
 driving cell) shows too. The view's figure should be measured with the edge
 rate that the gate buffer gives.
+
+Flat timing on the global route
+-------------------------------
+
+``make flat-timing`` on the same estimated files. Its first run reported
+-933 ps setup and -725 ps hold on paths between core and a link clock inside
+a partition (``u_port3/u_tx_fifo.read_gray[0]`` into its pointer
+synchronizer), which the partition bounds by one core cycle with no hold
+relation and which the top's own constraints never see. With those bounds
+read for every copy (``constraints/weta_tgx.flat.sdc``) it gives, in ps::
+
+    mode   corner  setup_ps     tns_ps  fails   hold_ps     tns_ps  fails
+    func   SS        -647.3   -26693.5    201    -304.6  -240370.6   2018
+    func   TT        -321.3    -5923.7     34    -349.7  -365024.3   2617
+    func   FF        -140.3     -869.6     18    -380.8  -470669.7   3057
+    shift  SS         203.7        0.0      0    -304.6  -240370.6   2018
+    shift  FF         545.6        0.0      0    -380.8  -470669.7   3057
+
+The worst setup path is the register read path above, and the worst hold
+path ends at a descriptor store whose clock arrives late
+(``u_regs.staging[1]`` into ``u_desc_ram2.u_macro/wd_in[1]``), the same two
+causes. These are estimates on a global route, not the flat timing of the
+routed layouts, which is still to be run.
