@@ -36,7 +36,7 @@ with estimated parasitics, so they are estimates.
 | Core clock, setup at SS, partition | 1.25 ns | +113.3 ps routed, extracted (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
 | Core clock, setup at SS, top | 1.25 ns, WNS at least -62 ps at placement | +50.6 ps at placement | `make report-top` at commit `f8c0750`, [clock trunk](runs/top_clock_trunk.rst) |
 | Hold at SS, TT and FF, partition | 0 ps | +32.0, +17.5 and +9.2 ps (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
-| Hold, top and flat across the hierarchy | 0 ps | not measured (top not routed) | open |
+| Setup and hold, flat across the hierarchy | 0 ps | on the global-routed top (estimate): setup -647.3 ps at SS, hold -380.8 ps at FF; routed figure not measured | [top route](runs/top_route.rst), `make flat-timing` |
 | Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench, `+test=workload` |
 | Partition size | about 24,000 cells | 24,128 logic cells, 29,349 placed (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
 | Top size | about 16,000 cells | 27,978 logic cells, 35,257 placed before the tree | [first placement](runs/first_placement.rst), `make report-top` |
