@@ -21,7 +21,8 @@ flat-timing:
 	  --extra-sdc constraints/weta_tgx.flat.sdc --out $(HIERARCHY_OUT)/flat_timing
 
 trunk-report:
-	python3 scripts/trunk_report.py $(HIERARCHY_LEVELS) $(HIERARCHY_LIBERTY) --out $(HIERARCHY_OUT)/trunk_report
+	python3 scripts/trunk_report.py $(HIERARCHY_LEVELS) $(HIERARCHY_LIBERTY) --out $(HIERARCHY_OUT)/trunk_report \
+	  --document doc/trunk_report.rst
 
 ir-sum:
 	python3 scripts/ir_sum.py $(HIERARCHY_LEVELS) --out $(HIERARCHY_OUT)/ir_sum

@@ -19,6 +19,10 @@ def over(value, limit):
     return (flat_timing.number(value) or 0) > limit
 
 
+def mark(value, limit):
+    return f"{'over' if over(value, limit) else 'within'} {limit}"
+
+
 def session_table(result):
     records = result["records"]
     lines = [f"{result['mode']} {result['corner']}"]
@@ -35,24 +39,26 @@ def session_table(result):
 
     # LEAF GROUPS
     lines.append(f"  {'group':<8} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8} "
-                 f"{'inside':>6} {'in_mean':>8} {'top_mean':>8}")
+                 f"{'inside':>6} {'in_mean':>8} {'top_mean':>8}  limits")
     for fields in records:
         if fields[0] == "group":
             region, count, low, mean, high, skew, inside, inside_mean, top_mean = fields[1:10]
             if not region.startswith("port"):
                 inside, inside_mean, top_mean = "", "", ""
             lines.append(f"  {region:<8} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
-                         f"{inside:>6} {inside_mean:>8} {top_mean:>8}")
+                         f"{inside:>6} {inside_mean:>8} {top_mean:>8}  {mark(high, INSERTION_PS)}")
         elif fields[0] == "core":
             count, low, mean, high, skew = fields[1:6]
-            lines.append(f"  {'core':<8} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8}")
+            lines.append(f"  {'core':<8} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
+                         f"{'':>6} {'':>8} {'':>8}  {mark(high, INSERTION_PS)}, skew {mark(skew, SKEW_PS)}")
 
     # LINK CLOCKS
     links = [fields[1:8] for fields in records if fields[0] == "link"]
     if links:
-        lines.append(f"  {'link':<8} {'copy':<10} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8}")
+        lines.append(f"  {'link':<8} {'copy':<10} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8}  limits")
         for clock, copy, count, low, mean, high, skew in links:
-            lines.append(f"  {clock:<8} {copy:<10} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8}")
+            lines.append(f"  {clock:<8} {copy:<10} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8}  "
+                         f"{mark(high, LINK_INSERTION_PS)}, skew {mark(skew, LINK_SKEW_PS)}")
     for fields in records:
         if fields[0] == "logic":
             lines.append(f"  note: {fields[1]} clock pins enter logic other than buffers, {' '.join(fields[2:])}")
@@ -82,8 +88,23 @@ def judge(result):
     return missed, exceeded
 
 
+def document(lines):
+    # Run times vary from build to build, so the hand-off copy leaves them out
+    # and two clean builds can be compared with diff.
+    kept = [line for line in lines if not line.endswith(" minutes")]
+    title = "Core clock trunk report"
+    text = [title, "=" * len(title), "",
+            "Written by scripts/trunk_report.py (make trunk-report) from the sign-off parasitics",
+            "of the routed top and partition. Regenerate it rather than edit it.", "", "::", ""]
+    text += [f"   {line}" if line else "" for line in kept]
+    return "\n".join(text).rstrip() + "\n"
+
+
 def main():
-    args = flat_timing.parser("Core clock trunk and leaf groups across the hierarchy.").parse_args()
+    parser = flat_timing.parser("Core clock trunk and leaf groups across the hierarchy.")
+    parser.add_argument("--document", type=Path,
+                        help="also write the report as a reStructuredText hand-off document")
+    args = parser.parse_args()
     script = Path(__file__).resolve().parent / "trunk_report.tcl"
     try:
         results = flat_timing.run_all(args, script)
@@ -111,6 +132,8 @@ def main():
     lines += [f"budget exceeded, {line}" for line in exceeded]
     text = "\n".join(lines) + "\n"
     (args.out / "trunk.txt").write_text(text)
+    if args.document:
+        args.document.write_text(document(lines))
     print(text, end="")
     for line in unable:
         print(f"cannot run {line}")
