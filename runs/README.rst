@@ -219,3 +219,13 @@ taps aside.
      - 369
      - 
      - 
+   * - `top_register_paths <top_register_paths.rst>`_
+     - 172551e
+     - top
+     - run C, from synthesis to GDS with setup repair at global route, whole sign-off run (OPEN: slack, clocks, electrical)
+     - -141.8
+     - -3,274
+     - -205.5 (FF)
+     - 369
+     - 0 router, 0 deck
+     - 6,365

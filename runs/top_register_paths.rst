@@ -213,12 +213,73 @@ clock stage. The global route stage now carries the setup repair, and the
 route ECO stage is gone from the flow: this layout was not routed with the
 repair, so the sign-off figures above stand until the next full run.
 
+Run C: the flow with setup repair at global route
+--------------------------------------------------
+
+The flow at ``fbe53fd`` (the same at ``172551e``) was run from synthesis to
+GDS and through a whole sign-off run. Hold repair at the clock stage
+inserted 8,888 buffers, global route repaired setup from -769.33 to
+-137.76 ps (369 overflows), and detailed routing ended with no violation.
+Sign-off gives SIGNOFF OPEN with 26 checks passed and three open::
+
+    fail setup/func/SS: -0.14179 ns (at least 0), u_mlog.write_port[0]$_SDFFCE_PP1P_/QN
+         to u_log_ram.u_macro/wd_in[69]; 67 of 19514 endpoints miss, by 3.274 ns in all
+    fail hold/func/FF: -0.20549 ns (at least 0), u_regs.staging[22]$_SDFFE_PP0P_/QN
+         to u_desc_ram2.u_macro/wd_in[22]; 2607 of 19485 endpoints miss, by 167.3 ns in all
+    fail slew/func/SS: 2237 pins over; worst place17340/A 1.031 ns (at most 0.32)
+    fail capacitance/func/SS: 24 pins over; worst u_ctx.read_data_west[37]$_DFF_P_/QN 65.15 fF
+    fail slew/func/TT: 150.05 ps (at most 60), u_pool.free_map[31]$_SDFF_PP1_/CLK; 10 of 7542 pins over
+
+The register answers are no longer the worst path. Setup at the answer OR
+is -124.0 ps, and the worst is now the log write, where ``write_port`` in
+``tgx_mlog`` selects one of eight held records that span the row and the
+select and the record both cross it in the write cycle. On the routed path
+two of the record's buffers drive 41.9 and 35.8 fF of wire. The DRC deck
+passes (0 markers), so the trunk rule holds at full size. Hold, slew and
+the clock figures are those of run B, because nothing in the flow changed
+before global route.
+
+.. list-table:: Sign-off of run B and run C, SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - Run B (``063f4b1``)
+     - Run C (``172551e``)
+   * - Setup WNS, endpoints
+     - -834.3 ps, 188
+     - -141.8 ps, 67
+   * - Hold WNS at SS, TT, FF
+     - -119.7, -171.7, -203.6 ps
+     - -121.7, -173.6, -205.5 ps
+   * - Slew over 320 ps, cap over 46.08 fF
+     - 2,261 and 27 pins
+     - 2,237 and 24 pins
+   * - Clock pin slew at TT
+     - 155.3 ps, 10 pins
+     - 150.1 ps, 10 pins
+   * - Gate outputs, insertion, skew (trunk report)
+     - 57.2, 758.8, 233.0 ps
+     - 56.7, 759.6, 233.3 ps
+   * - Skew at FF (trunk report)
+     - 245.6 ps
+     - 245.8 ps
+   * - Flat timing, setup and hold
+     - -834.3 and -203.6 ps
+     - -141.8 ps (80 endpoints) and -205.5 ps
+   * - Summed IR drop, VDD and VSS
+     - 1.46% and 1.18%
+     - 1.45% and 1.17%
+
+Two cones are left that cross the row in one cycle: the OR of the eight
+register answers into ``bus_rdata`` and the log's record select. The third
+RTL step registers the answers once per half of the row and picks the log
+record with a one-hot select (design review R7).
+
 Next
 ----
 
-- Register paths: a full run with the setup repair at global route, and
-  the OR of the answers registered once per half of the row for the 135 ps
-  that repair leaves.
+- Register paths: the third RTL step (answers registered per half, the
+  log record picked by a one-hot select) through a full run.
 - Hold: the routed ECO inserted 12,927 buffers and could not reroute them.
   Hold repair belongs before detailed routing, on a clock whose groups are
   balanced at the slow and fast corners alike.
