@@ -270,6 +270,17 @@ before global route.
      - 1.46% and 1.18%
      - 1.45% and 1.17%
 
+The 2,607 hold endpoints at FF, read from the same extraction, fall into
+four classes: SRAM inputs 926 (the descriptor stores' inputs from
+``u_regs`` 587, the log store's from ``u_mlog`` 137, the context store's
+107), flop data inputs 1,015 (451 of them the ports' return registers in
+``u_ctx`` fed from its ungated read data), scan inputs 492 and partition
+inputs 174. Only 457 miss by more than 100 ps, 375 of them at SRAM inputs.
+Each class is a launch on one clock group and a capture on a later one, so
+the misses follow the routed skew (233.3 ps at SS, 245.8 ps at FF). The
+clock stage, where hold is repaired, estimated the gate outputs within
+3.9 ps of each other.
+
 Two cones are left that cross the row in one cycle: the OR of the eight
 register answers into ``bus_rdata`` and the log's record select. The third
 RTL step registers the answers once per half of the row and picks the log
