@@ -1,7 +1,8 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Four threads for every run, so that placements repeat exactly.
+# Four threads for every stage, and eight for the top's detailed route, so
+# that every run repeats exactly.
 NUM_CORES := 4
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
 # DFFHQx4: it has no scan twin.

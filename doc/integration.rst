@@ -41,23 +41,24 @@ Clocks
 ------
 
 ``clk_core`` (800 MHz, 100 MHz in scan shift) feeds a trunk on M6 and M7 to
-ten regional gates under the partitions and an ungated branch for the rest
+ten regional gates (one per partition, one for the descriptor stores and one
+for the log store) and an ungated branch for the rest
 of the top (design plan, Regional clock gates and the trunk). Over every
 core flop and SRAM clock pin, insertion from the pin is limited to 600 ps
 and skew to 100 ps, and the ten gate outputs to 30 ps of spread.
 
 The routed top misses all three limits at SS, and the skew and spread limits
-at FF. The trunk report of the register paths run (``make trunk-report`` at
-``063f4b1``) gives, in func mode and the same in shift:
+at FF. The core clock trunk report of the release build (``make
+trunk-report``) gives, in func mode and the same in shift:
 
 ===================================  ==============  ===================  ===================
 Figure                               Limit           SS                   FF
 ===================================  ==============  ===================  ===================
-insertion, latest sink               600 ps          758.8 ps, estimate   553.4 ps, estimate
-skew over every sink                 100 ps          233.0 ps, estimate   245.6 ps, estimate
-spread of the gate outputs           30 ps           57.2 ps              51.1 ps
-spread of the gate inputs            20 ps (budget)  52.0 ps              48.2 ps
-partition sinks, mean of each copy                   633.1 to 689.1 ps    423.5 to 470.2 ps
+insertion, latest sink               600 ps          759.6 ps, estimate   554.0 ps, estimate
+skew over every sink                 100 ps          233.3 ps, estimate   245.8 ps, estimate
+spread of the gate outputs           30 ps           56.7 ps              50.7 ps
+spread of the gate inputs            20 ps (budget)  51.5 ps              47.8 ps
+partition sinks, mean of each copy                   634.5 to 690.1 ps    424.3 to 470.6 ps
 of which the partition's own tree                    174.4 ps             106.7 ps
 skew inside each copy                                25.2 to 50.6 ps      18.6 to 33.2 ps
 ===================================  ==============  ===================  ===================
@@ -66,14 +67,14 @@ The partition's share is its tree's mean arrival from its own pin, as its
 timing view records it. The latest sinks are the descriptor stores' SRAM
 clock pins, loaded as the SRAM's typical-only view gives them, which makes
 insertion and skew estimates. Most of the skew is the ungated top's own tree,
-whose sinks span 525.9 to 733.7 ps at SS.
+whose sinks span 526.3 to 735.4 ps at SS.
 
 Each ``p<N>_link_clk`` (250 MHz, 100 MHz in shift) enters at the centre of
 its partition and goes straight into the port's own link tree there, with
-limits of 350 ps insertion and 80 ps skew. The partition sign-off run gives
-a mean arrival of 160 ps at SS, and the register paths run reads at most
-183.2 ps of insertion and 28.6 ps of skew at SS in every copy, both within
-the limits.
+limits of 350 ps insertion and 80 ps skew. The partition's timing view
+gives a mean arrival of 145.2 ps at SS, and the trunk report of the release
+build reads at most 183.2 ps of insertion and 28.6 ps of skew at SS in
+every copy, both within the limits.
 
 ``clk_apb`` (100 MHz) enters on the west edge and clocks the 98 flops of the
 apb domain. It has no insertion or skew limit, and its ports are timed from
@@ -101,17 +102,26 @@ no weaker than these, or the block must be timed again with the real ones.
 Resets and bring-up
 -------------------
 
-Hold each reset for at least its minimum length (interface document, Clocks
-and resets) with its clock running, and keep every link clock running while
-the core reset is asserted. At power-up the order is as follows, and after a
+Hold each reset for at least its minimum length with its clock running,
+and keep every link clock running while the core reset is asserted. The
+interface specification (Clocks and resets) derives these lengths.
+
+==================  ===============  ==================
+Reset               Minimum length   In its own cycles
+==================  ===============  ==================
+``rst_core_n``      160 ns           128 core cycles
+``p<N>_link_rst_n`` 64 ns            16 link cycles
+``rst_apb_n``       40 ns            4 APB cycles
+==================  ===============  ==================
+ At power-up the order is as follows, and after a
 later core reset it resumes at step 2.
 
 1. Start ``clk_core``, every ``p<N>_link_clk`` and ``clk_apb``.
 2. Assert ``rst_core_n`` and release it after its minimum length.
 3. After that release, pulse ``p<N>_link_rst_n`` of each port that is to
    run. A link reset that ends before the core reset's release does not
-   count, and the port cannot be started until one has been seen
-   (``STATUS`` bit 4 reads 0).
+   count. Until the top has seen one, ``STATUS`` bit 4 (link reset needed)
+   reads 1 and the port cannot be started.
 
 ``rst_apb_n`` has no order against the others. A link controller must abort
 every outstanding command of its drive when its link reset asserts, hold
@@ -123,7 +133,7 @@ Test
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and stays in one clock
 domain, with no lockup latch. The shift simulation of the routed netlists
-(``make scan-shift-top``, top at ``063f4b1``, partition at ``f8c0750``)
+(``make scan-shift-top`` and ``make scan-shift-port``, release build)
 passes all 18 chains, 49,694 scan flops, each on exactly one chain.
 
 ==============  =========================================  ======
@@ -163,20 +173,22 @@ must be analysed again.
 
 The 2% static drop limit is shared as 1.5% at the top and 0.5% inside each
 partition, with each SRAM counted at 1.5 mW, a budget value rather than a
-measured one. Sign-off of the register paths run gives 1.44% on VDD and
-1.14% on VSS at the top. The partition's own, on its pins with ideal
-supplies, is 0.029% and 0.047% (partition hold margin run), and the sum of
-both levels is 1.46% and 1.18% (``make ir-sum``, register paths run).
-Dynamic drop has not
-been analysed.
+measured one. Sign-off of the release build gives 1.42% on VDD and 1.12%
+on VSS at the top and 0.029% and 0.047% in the partition, on its pins with
+ideal supplies, so both levels sum to 1.45% and 1.17% (``make ir-sum``).
+The top draws 45.7 mW at TT in the bench's workload run, 33.5 mW of it in
+the ten SRAMs by their typical-only view, and each partition 1.9 mW.
+Dynamic drop has not been analysed.
 
 Hand-off views
 --------------
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 top. Each Liberty gives the insertion from each clock pin as clock tree
-arcs, and the chip adds its own latency up to the pin. The views now in the
-build come from the layout of the register paths run at ``063f4b1``.
+arcs, and the chip adds its own latency up to the pin. The views of release
+1.0 come from the layout of the release build. They are not kept in the
+repository, and ``make handoff`` rebuilds both levels and writes them in
+about three hours (the release build took 195 minutes on 15 cores).
 
 ===========  ================================================  ==================================================
 View         Files                                             Contents
@@ -190,8 +202,8 @@ parasitics   ``weta_tgx_SS.spef``, ``_TT.spef``, ``_FF.spef``  the top's wires
 constraints  ``weta_tgx.func.sdc``, ``weta_tgx.shift.sdc``     the block's own, as sign-off reads them
 ===========  ================================================  ==================================================
 
-The views describe a block that fails sign-off, by -834.3 ps of setup at SS
-and -203.6 ps of hold at FF (register paths run). The SRAM
+The views describe a block that is not signed off. Its setup misses by
+141.8 ps at SS and its hold by 205.5 ps at FF (release build). The SRAM
 (``fakeram_256x128``) has one timing view in the kit, typical at 0.7 V and
 25 C. Every corner uses it, with its cell delays derated by 10% each way.
 Every figure at SS or FF with an SRAM on its path is therefore an estimate,
@@ -218,14 +230,18 @@ The views do not model:
   simulation and flat timing of the whole block need them.
 - Variation beyond a flat 5% derate on every cell and wire.
 
-The SDC of both modes call the sign-off command's procedure for the mean
-clock arrival, which a chip-level tool must have or replace by its result.
+The SDC of both modes calls ``mean_clock_arrival``, a procedure of the
+sign-off command that returns a clock's mean arrival at the block's
+registers. A chip-level tool must provide it or replace each call by its
+value. In the release build the values are 600.0, 455.8 and 372.8 ps for
+``core`` and 165.4, 120.6 and 95.6 ps for ``apb`` at SS, TT and FF.
 
 Runs
 ----
 
+- release build: "Release build from a clean checkout", commit ``172551e``
 - register paths: "Top: register paths after freeze, trunk stretches and a
-  routed ECO", whole sign-off run at ``063f4b1``
+  routed ECO", whole sign-off runs at ``063f4b1`` and ``172551e`` (run C)
 - centre column: "Top: the centre column, the M6 straps and the partition's
   views", commit ``649874f``, with the route ECO at ``48d04d5``
 - top route: "Top: global route and the first detailed route", ``42ee9eb``

@@ -813,3 +813,70 @@ over the partitions join their M5 supply pins. The 2% static drop limit is
 shared out as 1.5% at the top and 0.5% inside the partition; each SRAM
 counts 1.5 mW. Cells are LVT, with SLVT only where a path needs it and at
 most 35% of cells at each level and overall.
+
+As built
+--------
+
+The top as routed in the release build, with the eight partitions in the
+north row, the ten SRAMs on the south edge and the keep-out at the centre
+of the south edge:
+
+.. image:: ../runs/weta_tgx_routed.png
+   :alt: Routed top level
+
+The outline, the partition's size and the channels are as planned, and the
+partition's utilization ends 1.4 points over its target. The trunk and its
+budgets are not as planned. Each stretch routes slower than its estimate, so
+every clock figure below misses the plan.
+
+.. list-table:: Plan and routed layout, SS unless named
+   :header-rows: 1
+
+   * - Item
+     - Plan
+     - As built
+   * - die
+     - 677.376 x 220.32 um
+     - 677.376 x 220.32 um (149,239.5 um2)
+   * - partition
+     - 74.304 x 99.36 um at 58% utilization
+     - 58.0% placed, 59.4% routed, the rest hold buffers for a 12 ps margin
+   * - channels between partitions
+     - 10.368 um, at most 12 um
+     - 10.368 um
+   * - top cells
+     - about 28,000 logic cells
+     - 28,883 logic cells, 47,046 placed, 6,365 um2 of cell area
+   * - pin to each gate clock pin
+     - 230 ps, spread at most 20 ps
+     - 363 to 419 ps late arrival, spread of the mid arrivals 51.5 ps
+   * - gate outputs
+     - spread at most 30 ps
+     - spread 56.7 ps (50.7 ps at FF)
+   * - gate output to the sinks of a partition
+     - at most 250 ps
+     - 253 to 278 ps (mean of each partition's sinks less its gate output)
+   * - total insertion
+     - about 510 ps, limit 600 ps
+     - 759.6 ps at the descriptor stores' clock pins (554.0 ps at FF)
+   * - skew over every core sink
+     - at most 100 ps
+     - 233.3 ps (245.8 ps at FF); the ungated top alone spans 209.1 ps
+   * - static drop, VDD
+     - 1.5% at the top, 0.5% in the partition
+     - 1.42% and 0.03%, summed 1.45%
+
+The three main differences:
+
+- The gates' clock pins, which the clock stage estimated at 219 to 222 ps,
+  land at 363 to 419 ps routed. On the latest branch the stretch from the
+  centre buffer, which drives both halves (73 fF), to the half's repeater
+  alone takes 167 ps. The quarter west of the centre column (ports 2 and 3
+  and the descriptor gate) lands about 50 ps after the outer ones.
+  Extraction gives the triple-width wires minimum-width resistance, so the
+  wider rule does not help in sign-off.
+- The descriptor stores' own tree (drive, root, two halves with repeaters,
+  four quarters) spans the whole width and lands 40 to 50 ps after the
+  partitions, and it sets the insertion.
+- The ungated top's tree, grown by the tree builder from a root above the
+  keep-out, spreads over 209 ps, twice the skew limit.

@@ -229,3 +229,13 @@ taps aside.
      - 369
      - 0 router, 0 deck
      - 6,365
+   * - `release_build <release_build.rst>`_
+     - 172551e
+     - both
+     - release 1.0: make signoff from a clean clone, identical to run C (partition PASS; top FAIL on record, slack, clocks and electrical open)
+     - -141.8
+     - -3,274
+     - -205.5 (FF)
+     - 369
+     - 0 router, 0 deck
+     - 6,365

@@ -12,82 +12,96 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level as routed](runs/weta_tgx_routed.png)
 
-The block is **not signed off**. The partition `tgx_port` is routed with its
-scan chains stitched, and its whole sign-off run gives SIGNOFF PASS on the
-layout of commit `f8c0750`, repeated at the present RTL
-([partition hold margin](runs/partition_hold_margin.rst)). The top is routed
-to GDS on eight copies of that partition, and its latest whole sign-off run,
-in both modes at commit `063f4b1`, gives SIGNOFF FAIL on setup and hold,
-slew and load, and clock pin slew, and on two items since cleared (a pending
-DRC row with nothing left under it, and the partition's report, which
-predated the top-only RTL change); routing, the deck (no marker), LVS, IR
-drop, equivalence, gate-level simulation, mutants and coverage pass
-([register paths](runs/top_register_paths.rst)). That layout is the first
-route of the flow at that commit, without its route ECO stage, whose
-incremental reroute did not finish. The flow has since dropped that stage
-and repairs setup on global-route parasitics instead, which took the top's
-estimate from -769.3 to -135.1 ps at global route; no layout has been routed
-with it yet. The RTL was frozen at `9a3bc99` and
-changed twice since, at `d74268b` and `72ce548`, each time with a sign-off
-run and a design review as its reason; the die outline is fixed at
-677.376 x 220.32 um (149,239.5 um2), and the design plan gives the
-derivation. The hand-off views (`make handoff`) are written from the latest
-top layout.
+**Release 1.0**, built from commit `172551e`, is **not signed off**. One
+`make signoff` from a clean checkout, with the threads pinned, rebuilt both
+levels from their sources to GDS and ran the sign-off command and the
+project's checks on the final layouts ([release build](runs/release_build.rst)).
+The partition `tgx_port` gives SIGNOFF PASS, and its routed utilization,
+which sign-off does not judge, misses its target. At the top, setup, hold,
+slew and load, and clock pin slew stay open. The other checks pass, among
+them routing, the DRC deck (no marker), LVS, static IR drop, equivalence,
+gate-level simulation, clock-domain crossings, mutants and coverage.
+
+In the build itself the top's verdict was SIGNOFF FAIL, because its record
+check compared the run with figures that commit `172551e` still held from
+an older layout. Repeated on the same layout with the release commit's
+records (those of this commit), the run gives SIGNOFF OPEN, with 27 checks passed and slack,
+clocks and electrical open. The trunk report and flat timing
+miss as well. Each miss is listed below with its best figure and what
+limits it, and stands in `signoff/pending`. The release bars (`signoff run
+signoff/weta_tgx.toml --release`) have not been run, because items are
+open. The clean build repeated the earlier build of the same commit
+exactly, and its trunk report, the hand-off document
+[Core clock trunk report](doc/trunk_report.rst), matches the committed one
+figure by figure.
+
+The RTL was frozen at `9a3bc99` and changed twice since, at `d74268b` and
+`72ce548`, each time with a sign-off run and a design review as its reason.
+The die outline is fixed at 677.376 x 220.32 um (149,239.5 um2), derived in
+the design plan (RTL freeze and die outline). The hand-off views of the
+release come from the release build's layout and are not kept in the
+repository; `make handoff` rebuilds them.
 
 ## Targets and results
 
-Each figure names the run that made it (records in `runs/`), all with
-`HOLD_DEPTH = 23`. The partition's figures are sign-off's own, on the routed
-and extracted layout, and so are the top's timing and drop figures from its
-whole run at commit `063f4b1`. The top's clock figures come from the
-project's trunk report on the same routed layouts.
+Each figure comes from the release build at commit `172551e` unless its run
+says otherwise (records in `runs/`), all with `HOLD_DEPTH = 23`. Timing,
+electrical and drop figures are sign-off's own, on the routed and extracted
+layouts. The clock figures come from the project's trunk report on the
+same layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 1.25 ns | +113.3 ps routed, extracted (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
-| Core clock, setup at SS, top | 1.25 ns | -834.3 ps routed, extracted (sign-off), from a descriptor store's acknowledge through the OR of the register answers; -769.3 ps at global route | [register paths](runs/top_register_paths.rst) |
-| Hold at SS, TT and FF, top | 0 ps | -119.7, -171.7 and -203.6 ps (sign-off), at the descriptor stores' write data | [register paths](runs/top_register_paths.rst) |
-| Hold at SS, TT and FF, partition | 0 ps | +32.0, +17.5 and +9.2 ps (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
-| Setup and hold, flat across the hierarchy | 0 ps | routed: setup -834.3 ps at SS, hold -203.6 ps at FF (func and shift) | [register paths](runs/top_register_paths.rst), `make flat-timing` |
-| Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench, `+test=workload` |
-| Partition size | about 24,000 cells | 24,128 logic cells, 29,349 placed (sign-off) | [partition hold margin](runs/partition_hold_margin.rst) |
-| Top size | about 16,000 cells | 28,883 logic cells, 47,011 placed and routed (sign-off) | [register paths](runs/top_register_paths.rst) |
-| Partition utilization | 58% | 58.0% placed, 59.4% routed (hold repair for a 12 ps margin) | [partition hold margin](runs/partition_hold_margin.rst), [hold buffer classes](runs/hold_buffer_classes.rst) |
-| Channels between partitions | at most 12 um | 10.368 um (routed top) | `make check-floorplan` |
-| Core insertion and skew, partitions included | 600 ps, 100 ps | routed: 758.8 ps and 233.0 ps at SS, skew 245.6 ps at FF (trunk report) | [register paths](runs/top_register_paths.rst), `make trunk-report` |
-| Regional gate outputs, spread | 30 ps | routed: 57.2 ps at SS, 51.1 ps at FF (3.9 ps at the clock stage, estimate) | [register paths](runs/top_register_paths.rst) |
-| Link insertion and skew | 350 ps, 80 ps | at most 183.2 ps, skew 28.6 ps in every copy at SS (trunk report) | [register paths](runs/top_register_paths.rst) |
-| Static IR drop, partition | 0.5% | 0.047% (own pins, ideal supplies) | [partition hold margin](runs/partition_hold_margin.rst) |
-| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.44% on VDD (sign-off); summed 1.46% on VDD and 1.18% on VSS | [register paths](runs/top_register_paths.rst), `make ir-sum` |
-| Gated core flops | at least 85% | 87.65% on the routed layouts | `make check-gating` |
-| SLVT cells | at most 35% | 0.22% overall on the routed layouts | `make check-vt` |
-| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples at `72ce548` | `make check-resets-x` |
+| Core clock, setup at SS, partition | 0 ps (1.25 ns period) | +113.3 ps (sign-off) | [release build](runs/release_build.rst) |
+| Core clock, setup at SS, top | 0 ps (1.25 ns period) | -141.8 ps on 67 endpoints at the mismatch log's record select, -124.0 ps at the register answer OR | [release build](runs/release_build.rst), [register paths](runs/top_register_paths.rst) |
+| Hold at SS, TT and FF, top | 0 ps | -121.7, -173.6 and -205.5 ps (sign-off), 841, 1,846 and 2,607 endpoints | [release build](runs/release_build.rst) |
+| Hold at SS, TT and FF, partition | 0 ps | +32.0, +17.5 and +9.2 ps (sign-off) | [release build](runs/release_build.rst) |
+| Setup and hold, flat across the hierarchy | 0 ps | setup -141.8 ps at SS, hold -205.5 ps at FF (func and shift) | `make flat-timing` |
+| Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench run `test=workload`, in every sign-off run |
+| Partition size | about 24,000 cells | 24,128 logic cells, 29,349 placed (sign-off) | [release build](runs/release_build.rst) |
+| Top size | about 16,000 cells | 28,883 logic cells, 47,046 placed and routed (sign-off) | [release build](runs/release_build.rst) |
+| Partition utilization | 58% | 58.0% placed, 59.4% routed (hold repair for a 12 ps margin) | floorplan check in `make signoff`, [hold buffer classes](runs/hold_buffer_classes.rst) |
+| Channels between partitions | at most 12 um | 10.368 um (routed top) | floorplan check of the routed top, [release build](runs/release_build.rst) |
+| Core insertion and skew, partitions included | 600 ps, 100 ps | 759.6 ps and 233.3 ps at SS, 628.3 ps and 240.3 ps at TT, skew 245.8 ps at FF | `make trunk-report` |
+| Regional gate outputs, spread | 30 ps | 56.7 ps at SS, 52.6 ps at TT, 50.7 ps at FF (3.9 ps at the clock stage, estimate) | `make trunk-report` |
+| Link insertion and skew | 350 ps, 80 ps | at most 183.2 ps, skew 28.6 ps in every copy at SS | `make trunk-report` |
+| Static IR drop, partition | 0.5% | 0.029% on VDD, 0.047% on VSS (its pins as ideal supplies) | [release build](runs/release_build.rst) |
+| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.42% on VDD and 1.12% on VSS (sign-off), summed 1.45% and 1.17% | `make ir-sum` |
+| Gated core flops | at least 85% | 87.65% on the routed layouts | gating check in `make signoff` |
+| SLVT cells | at most 35% | 0.25% overall on the routed layouts | Vt check in `make signoff` |
+| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples | `make check-resets-x` |
 | Scan chains, shift simulation | every chain, every scan flop | partition: 2 chains, 5,269 of 5,269 flops; top: 18 chains, 49,694 of 49,694 (both routed) | `make scan-shift-port`, `make scan-shift-top` |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | whole sign-off run at commit `063f4b1` |
-| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | [partition hold margin](runs/partition_hold_margin.rst) |
-| Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | `signoff run --only coverage`, in CI |
+| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | [release build](runs/release_build.rst) |
+| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | [release build](runs/release_build.rst) |
+| Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | [release build](runs/release_build.rst), in CI |
 
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- Top setup: -834.3 ps at SS. Both RTL steps made every register answer
-  one-way, but the OR of the answers and the request legs still cross the
-  centre once routed, on wires that detour to twice their Steiner length
-  behind small drivers. Global route predicted the miss within 65 ps, and
-  setup repair on its parasitics, now part of the flow, brings the estimate
-  to -135.1 ps (one endpoint); registering the OR once per half of the row
-  is the next step.
-- Top hold: -203.6 ps at FF from `u_regs.staging` into the descriptor
-  stores' write data, whose clocks are the latest group. A route ECO that
-  repaired hold on the extracted layout inserted 12,927 buffers into the
-  routed top, and its reroute of 21,861 nets did not finish in 45 minutes,
-  so hold repair stays before detailed routing.
-- Top clock: gate outputs spread 57.2 ps (103.2 before the 90 um trunk
-  stretches), insertion 758.8 ps at the descriptor stores and skew 233.0 ps
-  at SS, where the ungated top's own tree alone spans 208 ps.
-- Top electrical: 2,261 pins slew over 320 ps at SS and 27 pins carry more
-  than 46.08 fF, on routed wires longer than estimated; 10 clock pins slew
-  above 60 ps at TT. `test_mode` is buffered now.
+- Top setup: -141.8 ps at SS on 67 endpoints, after three attempts (two RTL
+  steps and setup repair on global-route parasitics, which took the first
+  route's -834.3 ps to this). Two cones still cross the row in one cycle:
+  the log's record select (`write_port` choosing one of eight held records
+  that span the row) and the OR of the eight register answers.
+- Top hold: -205.5 ps at FF on 2,607 endpoints (926 SRAM inputs, 1,015 flop
+  data inputs, 492 scan inputs, 174 partition inputs). Each is a launch on
+  an earlier clock group than its capture: hold is repaired at the clock
+  stage, whose estimates show the tree balanced, and the routed groups
+  spread over 245.8 ps at FF. A routed hold ECO inserted 12,927 buffers and
+  could not reroute them in 45 minutes, and hold repair on global-route
+  parasitics had not finished its first pass in 11 minutes.
+- Top clock: gate outputs spread 56.7 ps, insertion 759.6 ps at the
+  descriptor stores and skew 233.3 ps at SS. The gates' clock pins land at
+  363 to 419 ps, where the clock stage estimated 219 to 222 ps; the
+  descriptor stores' tree spans the width and lands last, and the ungated
+  top's own tree alone spans 209 ps. Three trunk designs have missed these
+  limits (the first trunk, the 90 um stretches with repeaters and the
+  triple-width rule, and a routed clock ECO that could not be rerouted).
+- Top electrical: 2,237 pins slew over 320 ps at SS and 24 pins carry more
+  than 46.08 fF, on routed wires longer than estimated; repair on
+  global-route parasitics made no progress in 5 minutes on 51,000 nets.
+  10 clock pins slew above 60 ps at TT (150.1 ps worst), on leaf nets
+  routed round the crowded centre.
 - The partition's routed utilization is 59.4% against the 58% that sized it.
   947 of its 2,672 hold buffers sit on scan links for the 12 ps margin alone;
   a 6 ps margin would leave about 92 of them, and needs both levels rebuilt.
@@ -96,10 +110,10 @@ judges it:
   specification does not allow. The bench does not check for it; it needs
   an RTL change or a caveat in the specification
   ([mutant 102](runs/mutant_102.rst)).
-- The top holds about 29,000 logic cells against the plan's 16,000. Most of
-  the excess is some 4,000 boundary flops that register the 85- to 128-bit
-  payloads beside each partition. The planned size is corrected to this
-  figure, not padded or cut.
+- The top holds about 29,000 logic cells against the 16,000 first
+  estimated. Most of the excess is some 4,000 boundary flops that register
+  the 85- to 128-bit payloads beside each partition, and the design plan
+  takes the measured size (Floorplan).
 - Three top-level mutants survive, each invisible at the ports and
   registers at the specified clocks: APB write-data bit 10 toggling after
   capture (the core side copies the word within 5 ns), a redundant idle
@@ -107,6 +121,8 @@ judges it:
   away). The surviving control mutant (port 0's descriptor engine with
   `desc_req` inverted at its load step) is equivalent at the ports, shown
   by a trace and a proof ([mutant 102](runs/mutant_102.rst)).
+- The bench reads back descriptor words of store 2 only, so a fault in the
+  read path of any other store goes unseen.
 
 ## Using it
 
@@ -117,16 +133,16 @@ SIGNOFF PASS.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (the test command, 8 to 12 minutes from a clean checkout on 15 cores): `signoff run --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run --early` at both levels |
-| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and every own check on the final layouts (hours; outside CI) |
-| `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top needs the partition's views, `make views-port`) |
+| `make ci` | the landing checks (the test command, 8 to 12 minutes from a clean checkout on 15 cores): `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run signoff/NAME.toml --early` at both levels |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (about three hours; outside CI) |
+| `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top builds the partition and its views first) |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
 | `make handoff` | the block's views for chip integration in `build/handoff`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC per mode |
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make scan-shift-port`, `make scan-shift-top` | shift simulation through every chain of the final netlists (Verilator) |
 | `make flat-timing`, `make trunk-report`, `make ir-sum` | flat timing across the hierarchy, the core clock trunk report and the summed IR drop, from both levels' sign-off runs |
-| `make check-own`, `make check-own-selftest`, `make scan-shift-selftest`, `make hierarchy-selftest` | the other own checks (reset simulation in Icarus, Vt mix, gated flops) and the refusal of every own check's bad case in `tests/cases/` |
+| `make check-own`, `make check-own-selftest`, `make scan-shift-selftest`, `make hierarchy-selftest`, `make check-floorplan-selftest` | the reset simulation in Icarus, the Vt mix and the gated flops, and the refusal of each check's bad case in `tests/cases/` |
 
 `build/` holds every database and report and is never committed. Each
 stage runs again only when the content of its inputs changes.
