@@ -561,3 +561,155 @@ layout ``bus_wdata[0]`` to ``u_gate_ctrl.g_port[7].running`` missed by
 the next whole sign-off run covers it. Nothing in the interface document
 becomes untrue, and the plan's access latencies (6 core cycles for a store
 or partition access, 2 for registers held at the top) match the traces.
+
+Half answer registers and the one-hot log write select
+------------------------------------------------------
+
+The third RTL step after the top's first whole sign-off run was reviewed in
+the same way. ``tgx_regs`` ORs the store and partition answers of each half
+of the row into a register of their own and takes the OR of the two halves,
+so store and partition accesses take one more core cycle. ``tgx_mlog`` picks
+the record for the log store by AND and OR from a one-hot ``write_select``
+register instead of a mux on ``write_port``, and drives each port's
+acknowledge and gate hold from that register. We traced the functional
+cases cycle by cycle, ran the bench with checks bound to the answers of
+``tgx_regs`` and every ``tgx_desc_store``, proved the new logger equal to
+the old one with SBY, and synthesized the top for the flop counts. The
+change has not been placed. R7-1, R7-2 and R7-4 were fixed in the plan as
+proposed. For R7-3, ``test=regs`` now reads every word of stores 1, 3, 4 and
+6 back to back, alternating the halves, and reads ``PROG`` of ports 5 and 2
+in turn. It fails (8 failures) on an RTL copy whose response leaves out the
+east half's word. Stores 0, 5 and 7 are still never read back, and
+``test=core_reset`` checks the descriptors of store 2 only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R7-1
+     - minor
+     - The plan (Regional clock gates and the trunk) gives 7,576 top flops,
+       87.38% gated and 626 flops added to the trunk, which counts the 132
+       half register flops only. ``tgx_mlog`` also trades ``write_valid`` for
+       the eight ``write_select`` flops, which the netlist names
+       ``u_mlog.ack_port``. The gated flop check of this RTL counts 7,583 top
+       flops, 5,511 of them on ``clk_core``, so 87.37% of the 43,631 core
+       flops are gated and the trunk gains 633.
+     - Update the figures, and give the eight flops of ``write_select`` and
+       their netlist name under Mismatch records.
+     - gated flop check of the synthesized top
+   * - R7-2
+     - minor
+     - The plan (Register access) says that the gate hold stays one cycle
+       longer than the partition needs. Take a read of ``PROG`` on an idle
+       port, with ``bus_req`` in cycle 0. The hold rises in cycle 1
+       (``EXECUTE``) and now falls after cycle 6. The partition takes
+       ``reg_req`` on the edge that ends cycle 2, loads ``reg_ack`` on the
+       edge that ends cycle 3 and clears it on the edge that ends cycle 4.
+       A hold opens the gate for the edge one cycle later, so the last hold
+       the partition needs is in cycle 3. The hold therefore runs 3 cycles
+       past the need, against 2 before the change. The extra edges only
+       cost clock power on an idle port.
+     - Say that the hold runs one cycle longer than before, 3 cycles past
+       the edge that clears ``reg_ack``.
+     - plan only. The bound check measured 3 cycles in all 101 accesses
+       to idle partitions in ``test=regs`` (2 on the RTL before the change).
+   * - R7-3
+     - minor
+     - No bench run reads a descriptor store of the east half, so
+       ``desc_data_east`` is never checked. ``test=regs`` and
+       ``test=core_reset`` read store 2 only, and the other runs only write
+       descriptors. With ``desc_data_east`` left out of the response, all
+       12 bench runs pass (``regs``, ``workload``, ``start``, ``stop``,
+       ``core_reset``, ``link_reset``, ``errors``, ``apb_reset``,
+       ``silent`` and ``resets`` with seeds 1 to 3).
+     - Read back a descriptor word from one store in each half in
+       ``test=regs``, and read stores of the two halves back to back.
+     - ``test=regs``, read-back of stores 1, 3, 4 and 6
+   * - R7-4
+     - minor
+     - The plan (Mismatch records) says that ``write_select`` sends the port
+       its acknowledge and holds its gate open for that edge. Take a record
+       of port 5 granted in cycle g. ``write_select[5]`` is high in cycle
+       g + 1, and the acknowledge flop on the port's clock loads it on the
+       edge that ends g + 1. That edge is opened by the ``record_request``
+       term in cycle g. The ``write_select`` term in g + 1 opens the edge
+       that ends g + 2, which clears the flop (and on which the partition
+       takes ``log_ack``). On the plan's word the request term looks
+       redundant. The comment in ``tgx_mlog`` states it correctly.
+     - State that the request term opens the edge that loads the
+       acknowledge and ``write_select`` the edge that clears it.
+     - plan only
+
+We found no functional fault in the change. Each half register loads from
+its four sources in every cycle, so it is 0 outside the cycle after an
+acknowledge of its half. Only the unit that ``tgx_regs`` waits for has a
+request, and every answer is a one-cycle pulse, so the two halves never
+answer together and no answer is left for a later access. The half
+acknowledges are reset with ``tgx_regs``, and their sources (``apb_ack`` in
+the stores and ``g_port[].answer``) by the same ``core_reset``, so a core
+reset in any cycle of an access leaves nothing behind. After an APB reset
+the core side still completes its access, and the bridge waits for the
+busy level to fall, so the extra cycle changes nothing there. An access
+refused with PSLVERR is answered from ``EXECUTE`` and never sent. The gate
+hold for a partition now falls one cycle later, never earlier, and a store
+access needs no hold at all for its half register, which is on the ungated
+clock.
+
+The checks bound into the bench require the following in every cycle
+outside core reset:
+
+- At most one half answers, and only in its own wait state.
+- No half word is nonzero outside the cycle of its acknowledge.
+- At most one store answers, only in ``WAIT_DESC``, and no store word is
+  nonzero outside its acknowledge.
+
+They held in all 12 bench runs, which passed. The same runs measured 7
+core cycles from ``bus_req`` to ``bus_ack`` for every store and partition
+access without contention, 6 for a log read, 3 for a ``TAG_LIMIT`` write
+and 2 for the rest, as the plan's table gives. The interface document gives
+no access latency, so nothing in it becomes untrue. The synthesized netlist
+shows all 132 half register flops, as the plan requires.
+
+We also ran a scratch test in which all eight ports run their programs
+while software reads a random descriptor word or ``PROG`` of one port and
+then of a port in the other half (N with N + 4, or N with 7 - N), half of
+the pairs back to back. With 1,600 reads for each of seeds 1 to 3 every
+word read back correctly. In seed 1, three fetches met a pending register
+access (at stores 2, 3 and 4), and three store reads took 8 cycles instead
+of 7. That test is not in the bench.
+
+The logger keeps its function exactly. An SBY proof (abc pdr) on the old
+and new ``tgx_mlog`` side by side, with the port clocks tied to the core
+clock, shows in every cycle after a reset the same value of ``ack_port``,
+the acknowledges, the gate holds, the SRAM enable, write flag and address,
+the count, the lost count, the full interrupt and the read answer, and the
+same write data in every cycle that writes. The proof is unbounded, so it
+covers a record taken while the log is full (acknowledged, counted lost and
+not written), a clear in the cycle a record is taken, records of two ports
+in consecutive cycles and a log read beside a record. The write data
+differs only in cycles without a write (0 now, the held record of
+``write_port`` before), which the SRAM ignores. Each port's acknowledge
+flop is unchanged and samples ``ack_port`` as before, so a port whose gate
+closes gets its acknowledge on the same edge. A select altered on purpose
+fails the proof within 4 cycles. The proof is not in the repository.
+
+We found no path left in ``tgx_regs`` or ``tgx_mlog`` that leaves one
+register, fans out across the row and returns in the same cycle. Every
+store and partition answer now reaches ``bus_rdata`` over two one-way legs,
+from its unit to the half register, which gathers at most four units, and
+from there to the response. No ``write_select`` flop reaches more than its
+own port's 125 record bits, its acknowledge and its gate hold, and the held
+records reach ``u_log_ram`` on one-way legs as before. Whether the legs of
+``write_select`` stay short rests on placement. Placed beside its port's
+held record, it is loaded from the round-robin pick over all eight
+requests, a leg behind a decode from the arbiter out to that port. Placed
+beside the arbiter, its select runs out to the record and the data comes
+back to ``u_log_ram``, whose pins stand about 360 um east of port 0's
+centre on the plan's floorplan. Setup at SS in the next whole sign-off run
+covers both.

@@ -442,6 +442,18 @@ the top by ``log_req``, and ``log_ack`` returns when ``tgx_mlog`` has written
 it into the log store (or counted it lost to a full log). ``tgx_mlog`` takes
 requests round-robin, alternating with APB reads of the log.
 
+``tgx_mlog`` keeps a copy of each port's queue head beside the port. The
+eight copies span the row, so the record for the SRAM is not picked by a mux
+on the granted port number, whose select would have to reach every copy and
+return to the log store within the write cycle. A one-hot select register
+(``write_select``, eight flops that the netlist names ``u_mlog.ack_port``),
+loaded with the grant and so set only in the write cycle,
+gates each copy, and the eight gated copies are ORed into the SRAM's write
+data. The same register is the port's acknowledge. The request term of the
+gate hold opens the edge that loads the acknowledge flop, and the
+``write_select`` term opens the next edge, which clears it and on which the
+partition takes ``log_ack``.
+
 Register access
 ~~~~~~~~~~~~~~~
 
@@ -462,6 +474,39 @@ cycle of its acknowledge: ``apb_rdata`` in each descriptor store,
 ``tgx_regs`` ORs the eight stores' words, the eight partitions' answers and
 both sets of acknowledges, with no select by port. Only the addressed unit
 can answer, so the OR carries its word.
+
+An OR of all eight answers would span the row, since each store stands
+under its partition and each ``g_port[].rdata`` beside it, and would not
+fit the cycle that loads ``bus_rdata`` either. ``tgx_regs`` therefore
+ORs the answers of each half of the row into a register of their own, and
+the access sequence and the response take the OR of the two halves. A half
+register is 0 outside the cycle after an acknowledge of its half, as its
+sources are, so this last OR needs no select either.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Half register
+     - Sources
+     - Flops
+   * - ``desc_ack_west``, ``desc_data_west``
+     - ``apb_ack`` and ``apb_rdata`` of stores 0 to 3
+     - 33
+   * - ``desc_ack_east``, ``desc_data_east``
+     - ``apb_ack`` and ``apb_rdata`` of stores 4 to 7
+     - 33
+   * - ``port_ack_west``, ``port_data_west``
+     - ``g_port[].answer`` and ``g_port[].rdata`` of ports 0 to 3
+     - 33
+   * - ``port_ack_east``, ``port_data_east``
+     - ``g_port[].answer`` and ``g_port[].rdata`` of ports 4 to 7
+     - 33
+
+The half registers add one core cycle to every descriptor store access and
+every access sent to a partition. The port's gate hold stays raised until
+``tgx_regs`` leaves ``WAIT_PORT``, three cycles past the last edge that the
+partition needs (two before the half registers). The extra edges cost only
+clock power.
 
 The request reaches the units only on one-way legs, ending at a register or
 an SRAM pin. A leg from one register across the whole row does not fit
@@ -486,7 +531,8 @@ The 96-bit staging register stays single. Yosys merges identical flops, so
 both ``always_ff`` blocks carry a ``keep`` attribute, and the synthesized
 netlist must show 92 flops in the two copies (``port_west`` appears there as
 ``limit_port``). The copies load on the same edge as the access kind, so
-they add no cycle.
+they add no cycle. The four half registers carry ``keep`` as well, and the
+synthesized netlist must show all 132 of their flops.
 
 .. list-table:: Register accesses without contention, core cycles from ``bus_req`` to ``bus_ack``
    :header-rows: 1
@@ -505,13 +551,15 @@ they add no cycle.
      - 2
      - 3
    * - partition registers
-     - ``reg_rdata`` in the partition, then ``g_port[].rdata`` in ``tgx_regs``
-     - 6
-     - 6
+     - ``reg_rdata`` in the partition, then ``g_port[].rdata`` and a half
+       register in ``tgx_regs``
+     - 7
+     - 7
    * - descriptor store
-     - ``apb_rdata`` in ``tgx_desc_store``
-     - 6
-     - 6
+     - ``apb_rdata`` in ``tgx_desc_store``, then a half register in
+       ``tgx_regs``
+     - 7
+     - 7
    * - mismatch log
      - ``read_data`` in ``tgx_mlog``
      - 6
@@ -613,11 +661,12 @@ bits are reserved and always 0), the descriptor return
 register of ``tgx_desc_store`` (129), ``tag_free_ack`` and ``log_ack``. The
 rest of the tag-context store, the tag pool, the registers, the request
 capture registers and the gate control stay on the ungated trunk. At
-synthesis each partition holds 4,506 core flops and the top 7,444, of which
-2,072 are on the port gates, so 87.65% of the core flops are gated
+synthesis each partition holds 4,506 core flops and the top 7,583, of which
+2,072 are on the port gates, so 87.37% of the core flops are gated
 (``make check-gating``). The registered register paths (read data beside
 each descriptor store, a second context read data register, the request
-copies and the per-port return decode) added 494 flops to the trunk.
+copies, the per-port return decode, the half answer registers and the
+log's one-hot write select) add 633 flops to the trunk.
 
 A port's gate is open in every cycle in which any of these holds:
 

@@ -141,7 +141,6 @@ module tgx_mlog (
   end
 
   // ARBITER REGISTER
-  logic       write_valid;
   logic [2:0] write_port;
   logic       read_valid;
   logic       read_empty;
@@ -150,13 +149,11 @@ module tgx_mlog (
     if (core_reset) begin
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
-      write_valid <= 1'b0;
       read_valid <= 1'b0;
       read_empty <= 1'b0;
     end else begin
       ram_enable <= (take_record & !log_full) | (take_read & read_held);
       ram_write <= take_record & !log_full;
-      write_valid <= take_record;
       read_valid <= take_read & read_held;
       read_empty <= take_read & !read_held;
     end
@@ -172,16 +169,27 @@ module tgx_mlog (
   end
 
   // SRAM CYCLE
-  // The record comes from the port's held entry, which stays until its acknowledge.
+  // The record comes from the port's held entry, which stays until its acknowledge. A
+  // one-hot select, set only in the write cycle, picks it by AND and OR, so that no select
+  // decoded from write_port has to reach all eight held records within the write cycle.
+  logic [7:0]   write_select;
   logic [124:0] write_record;
 
-  assign write_record = record_held[write_port];
-  assign ram_write_data = {write_record[124:110], write_port, write_record[109:0]};
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      write_select <= '0;
+    else
+      write_select <= record_grant;
+  end
 
   always_comb begin
-    ack_port = '0;
-    ack_port[write_port] = write_valid;
+    write_record = '0;
+    for (int p = 0; p < 8; p++)
+      write_record = write_record | (record_held[p] & {125{write_select[p]}});
   end
+
+  assign ram_write_data = {write_record[124:110], write_port, write_record[109:0]};
+  assign ack_port = write_select;
 
   // READ RESPONSE
   logic read_data_valid;
@@ -204,9 +212,6 @@ module tgx_mlog (
   // GATE HOLD
   assign ram_next = record_any | read_pending;
 
-  always_comb begin
-    port_hold = record_request | log_ack;
-    port_hold[write_port] = port_hold[write_port] | write_valid;
-  end
+  assign port_hold = record_request | log_ack | write_select;
 
 endmodule

@@ -218,6 +218,15 @@ module tgx_regs (
 
   // ACCESS SEQUENCE
   logic [7:0] port_answer;
+  logic       port_ack_west;
+  logic       port_ack_east;
+  logic       desc_ack_west;
+  logic       desc_ack_east;
+  logic       port_done;
+  logic       desc_done;
+
+  assign port_done = port_ack_west | port_ack_east;
+  assign desc_done = desc_ack_west | desc_ack_east;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
@@ -244,10 +253,10 @@ module tgx_regs (
           if (limit_done)
             state <= IDLE;
         WAIT_PORT:
-          if (port_answer != 8'h00)
+          if (port_done)
             state <= IDLE;
         WAIT_DESC:
-          if (desc_ack != 8'h00)
+          if (desc_done)
             state <= IDLE;
         WAIT_LOG:
           if (log_read_ack)
@@ -426,19 +435,49 @@ module tgx_regs (
     endcase
   end
 
-  // Only the addressed unit answers, so the answers are ORed without a select. A select by
-  // the access's port would run out to the port groups and back in the cycle that loads
-  // bus_rdata.
-  logic [31:0] port_answer_data;
-  logic [31:0] desc_answer_data;
+  // HALF ANSWERS
+  // Only the addressed unit answers, so the answers are ORed without a select. An OR of all
+  // eight spans the row, so each half is registered first, at the cost of a cycle on every
+  // store and partition access.
+  logic [31:0] port_data_west;
+  logic [31:0] port_data_east;
+  logic [31:0] desc_data_west;
+  logic [31:0] desc_data_east;
 
-  always_comb begin
-    port_answer_data = '0;
-    desc_answer_data = '0;
-    for (int p = 0; p < 8; p++) begin
-      port_answer_data = port_answer_data | port_rdata[p];
-      desc_answer_data = desc_answer_data | desc_rdata[p];
-    end
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      desc_ack_west <= 1'b0;
+    else
+      desc_ack_west <= desc_ack[3:0] != 4'h0;
+    desc_data_west <= desc_rdata[0] | desc_rdata[1] | desc_rdata[2] | desc_rdata[3];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      desc_ack_east <= 1'b0;
+    else
+      desc_ack_east <= desc_ack[7:4] != 4'h0;
+    desc_data_east <= desc_rdata[4] | desc_rdata[5] | desc_rdata[6] | desc_rdata[7];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      port_ack_west <= 1'b0;
+    else
+      port_ack_west <= port_answer[3:0] != 4'h0;
+    port_data_west <= port_rdata[0] | port_rdata[1] | port_rdata[2] | port_rdata[3];
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (core_reset)
+      port_ack_east <= 1'b0;
+    else
+      port_ack_east <= port_answer[7:4] != 4'h0;
+    port_data_east <= port_rdata[4] | port_rdata[5] | port_rdata[6] | port_rdata[7];
   end
 
   // RESPONSE
@@ -464,16 +503,16 @@ module tgx_regs (
           respond_error = limit_refused;
         end
       WAIT_PORT:
-        if (port_answer != 8'h00) begin
+        if (port_done) begin
           respond = 1'b1;
           if (!write_west)
-            respond_data = port_answer_data;
+            respond_data = port_data_west | port_data_east;
         end
       WAIT_DESC:
-        if (desc_ack != 8'h00) begin
+        if (desc_done) begin
           respond = 1'b1;
           if (!write_west)
-            respond_data = desc_answer_data;
+            respond_data = desc_data_west | desc_data_east;
         end
       WAIT_LOG:
         if (log_read_ack) begin

@@ -91,12 +91,15 @@ module tgx_apb_master (
     completed = response_completed;
   endtask
 
-  // Two accesses with no idle cycle between them: the second setup phase
-  // follows the first access phase at once, as APB3 allows.
-  task automatic transfer_pair(input bit write [2], input logic [16:0] address [2], input logic [31:0] data [2],
-                               output logic [31:0] read_data [2], output bit error [2], output bit completed [2]);
+  // Accesses with no idle cycle between them: each setup phase follows the
+  // previous access phase at once, as APB3 allows.
+  task automatic transfer_chain(input bit write [], input logic [16:0] address [], input logic [31:0] data [],
+                                output logic [31:0] read_data [], output bit error [], output bit completed []);
+    read_data = new[address.size()];
+    error = new[address.size()];
+    completed = new[address.size()];
     @(posedge clk);
-    for (int k = 0; k < 2; k++) begin
+    foreach (address[k]) begin
       read_data[k] = '0;
       error[k] = 1'b0;
       completed[k] = 1'b0;
@@ -122,7 +125,20 @@ module tgx_apb_master (
     end
     psel <= 1'b0;
     penable <= 1'b0;
-    pwdata <= ~data[1];
+    pwdata <= ~data[data.size() - 1];
+  endtask
+
+  task automatic transfer_pair(input bit write [2], input logic [16:0] address [2], input logic [31:0] data [2],
+                               output logic [31:0] read_data [2], output bit error [2], output bit completed [2]);
+    logic [31:0] values [];
+    bit          errors [];
+    bit          completions [];
+    transfer_chain('{write[0], write[1]}, '{address[0], address[1]}, '{data[0], data[1]}, values, errors, completions);
+    for (int k = 0; k < 2; k++) begin
+      read_data[k] = values[k];
+      error[k] = errors[k];
+      completed[k] = completions[k];
+    end
   endtask
 
   task automatic transfer(input bit write, input logic [16:0] address, input logic [31:0] data,

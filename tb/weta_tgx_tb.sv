@@ -1588,6 +1588,41 @@ module weta_tgx_tb;
       expect_reg(descriptor_address(port, index, word), descriptor_word(descriptor, word), 32'hFFFF_FFFF, name);
   endtask
 
+  // A descriptor of its own in every store, so that a word from another store or half shows.
+  function automatic descriptor_t store_pattern(int port);
+    logic [31:0] mix;
+    mix = 32'h9E37_79B9 * 32'(port + 1);
+    return make_descriptor({mix[31:24] ^ 8'hC3, mix ^ 32'h5A5A_A5A5}, 1 + (port * 523) % 4096, port[0], port[1],
+                           ~mix, 1 + (port * 7919) % 65536, (port * 40503 + 12345) % 65536);
+  endfunction
+
+  function automatic string half_name(int port);
+    return port < 4 ? "west" : "east";
+  endfunction
+
+  // Reads with no idle apb cycle between them, each compared with its own expected value.
+  task automatic expect_chain(input logic [16:0] address [], input logic [31:0] expected [], input string names []);
+    bit          writes [];
+    logic [31:0] zeros [];
+    logic [31:0] values [];
+    bit          errors [];
+    bit          completions [];
+    writes = new[address.size()];
+    zeros = new[address.size()];
+    foreach (address[k]) begin
+      writes[k] = 1'b0;
+      zeros[k] = 32'h0;
+    end
+    u_apb.transfer_chain(writes, address, zeros, values, errors, completions);
+    foreach (address[k])
+      if (!completions[k] || errors[k])
+        fail($sformatf("%s (%05h), read %0d of %0d back to back: completed %0b, PSLVERR %0b",
+                       names[k], address[k], k + 1, address.size(), completions[k], errors[k]));
+      else if (values[k] != expected[k])
+        fail($sformatf("%s (%05h), read %0d of %0d back to back, reads %08h, expected %08h",
+                       names[k], address[k], k + 1, address.size(), values[k], expected[k]));
+  endtask
+
   task automatic test_regs();
     logic [16:0] read_only [$];
     logic [16:0] unmapped [$];
@@ -1601,6 +1636,12 @@ module weta_tgx_tb;
     port_counts_t counts;
     logic [39:0] region;
     longint      base;
+    int          stores [4];
+    descriptor_t patterns [4];
+    int          pattern_index [4];
+    logic [16:0] chain_address [];
+    logic [31:0] chain_expected [];
+    string       chain_names [];
 
     // reset values
     expect_reg(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
@@ -1690,6 +1731,34 @@ module weta_tgx_tb;
     write_reg(descriptor_address(2, 6, 3), descriptor_word(staged, 3));
     expect_descriptor(2, 6, staged, "descriptor 6 from the staged words");
     expect_descriptor(2, 5, stored, "descriptor 5 untouched");
+
+    // descriptor stores of both halves
+    stores = '{1, 4, 3, 6};
+    foreach (stores[k]) begin
+      patterns[k] = store_pattern(stores[k]);
+      pattern_index[k] = 255 - 36 * stores[k];
+      load_descriptor(stores[k], pattern_index[k], patterns[k]);
+    end
+    chain_address = new[16];
+    chain_expected = new[16];
+    chain_names = new[16];
+    for (int word = 0; word < 4; word++)
+      foreach (stores[k]) begin
+        chain_address[4 * word + k] = descriptor_address(stores[k], pattern_index[k], word);
+        chain_expected[4 * word + k] = descriptor_word(patterns[k], word);
+        chain_names[4 * word + k] = $sformatf("%s store %0d descriptor %0d word %0d", half_name(stores[k]),
+                                              stores[k], pattern_index[k], word);
+      end
+    expect_chain(chain_address, chain_expected, chain_names);
+
+    // partition registers of both halves
+    write_port(5, PORT_PROG, 32'h0001_A75C);
+    write_port(2, PORT_PROG, 32'h0000_3AC5);
+    expect_chain('{port_address(5, PORT_PROG), port_address(2, PORT_PROG), port_address(5, PORT_PROG)},
+                 '{32'h0001_A75C, 32'h0000_3AC5, 32'h0001_A75C},
+                 '{"east port 5 PROG", "west port 2 PROG", "east port 5 PROG"});
+    write_port(5, PORT_PROG, 32'h0);
+    write_port(2, PORT_PROG, 32'h0);
 
     // reordering drive with waiting read-back descriptors
     region = 40'h00_5000_0000;
