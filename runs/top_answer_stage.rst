@@ -74,16 +74,16 @@ gate-level simulation, routing, LVS and the DRC deck (no marker) pass.
      - 1,468,665 um, 6,426 um2
 
 Neither the answer OR nor the log write appears among the failing paths.
-The 166 setup endpoints are all in the tag pool, on two paths whose logic
-depth was never a problem before: the tag return of a link reset
+159 of the 166 setup endpoints are in the tag pool, mostly on two paths
+that passed in run C: the tag return of a link reset
 (``u_gate_ctrl.g_port[].phase`` to ``u_pool.free_map``, 93 endpoints, -62.3
 ps) and a ``TAG_LIMIT`` write (``u_regs.limit_port`` to
 ``u_pool.tag_limit``, 51 endpoints, -70.4 ps). Both launch and capture on
 the ungated tree, and on the worst path the launching leaf is 127 ps later
-than the capturing one, which is the whole miss. Hold improved at every
-corner, since the RTL step moved the store and log inputs' launch registers.
-The drop's worst node is an ungated leaf buffer near the register block,
-where the 132 half-register flops now sit.
+than the capturing one, more than the miss. Hold improved at every corner,
+and its worst path is now a store's own fetch index into its SRAM's
+address. The drop's worst node is an ungated leaf buffer at (250, 78) um,
+beside the register block, to whose ungated clock the step added 132 flops.
 
 Run F: hold repair at global route
 ----------------------------------
