@@ -72,6 +72,15 @@ gate-level simulation, routing, LVS and the DRC deck (no marker) pass.
    * - Wire length, cell area
      - 1,505,875 um, 6,365 um2
      - 1,468,665 um, 6,426 um2
+   * - Trunk report: insertion, skew, gate output spread at SS
+     - 759.6, 233.3, 56.7 ps
+     - 687.3, 181.2, 66.8 ps
+   * - Trunk report: skew at FF
+     - 245.8 ps
+     - 194.6 ps
+   * - Summed drop (``make ir-sum``), VDD and VSS
+     - 1.45% and 1.17%
+     - 1.64% and 1.39%
 
 Neither the answer OR nor the log write appears among the failing paths.
 159 of the 166 setup endpoints are in the tag pool, mostly on two paths
