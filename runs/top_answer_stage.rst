@@ -81,6 +81,9 @@ gate-level simulation, routing, LVS and the DRC deck (no marker) pass.
    * - Summed drop (``make ir-sum``), VDD and VSS
      - 1.45% and 1.17%
      - 1.64% and 1.39%
+   * - Flat timing (``make flat-timing``), setup at SS and hold at FF
+     - -141.8 and -205.5 ps
+     - -79.1 ps (174 endpoints) and -135.6 ps
 
 Neither the answer OR nor the log write appears among the failing paths.
 159 of the 166 setup endpoints are in the tag pool, mostly on two paths
