@@ -299,7 +299,7 @@ signoff-top: $(TOP_RESULTS)/6_final.odb
 # when one before it fails, and the target fails where any one does.
 SIGNOFF_STEPS := gds-port signoff-port views-port gds-top signoff-top handoff \
   scan-shift-port scan-shift-top flat-timing trunk-report ir-sum \
-  check-vt check-gating check-resets-x check-floorplan \
+  check-vt check-gating check-resets-x check-floorplan-port check-floorplan-top \
   scan-shift-selftest hierarchy-selftest check-own-selftest
 FINAL_DBS := PORT_PLACED_DB=$(PORT_RESULTS)/6_final.odb TOP_PLACED_DB=$(TOP_RESULTS)/6_final.odb \
   FLOORPLAN_PORT_DB=$(PORT_RESULTS)/6_final.odb FLOORPLAN_TOP_DB=$(TOP_RESULTS)/6_final.odb

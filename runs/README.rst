@@ -239,3 +239,23 @@ taps aside.
      - 369
      - 0 router, 0 deck
      - 6,365
+   * - `top_answer_stage <top_answer_stage.rst>`_
+     - 593cd32
+     - top
+     - run E, third RTL step from synthesis to GDS, whole sign-off run (FAIL: ir, levels, record; slack, clocks, electrical open)
+     - -70.4
+     - -7,879
+     - -135.6 (FF)
+     - 332
+     - 0 router, 0 deck
+     - 6,426
+   * - `top_answer_stage <top_answer_stage.rst>`_
+     - 593cd32
+     - top
+     - run F, hold repair at global route on run E's clock database, stopped after 36 minutes without progress
+     - 
+     - 
+     - -183.2 (global route)
+     - 
+     - 
+     - 

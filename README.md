@@ -121,8 +121,38 @@ judges it:
   away). The surviving control mutant (port 0's descriptor engine with
   `desc_req` inverted at its load step) is equivalent at the ports, shown
   by a trace and a proof ([mutant 102](runs/mutant_102.rst)).
-- The bench reads back descriptor words of store 2 only, so a fault in the
-  read path of any other store goes unseen.
+- At release 1.0 the bench reads back descriptor words of store 2 only, so
+  a fault in the read path of any other store goes unseen. Since the
+  release, `test=regs` also reads stores 1, 3, 4 and 6; stores 0, 5 and 7
+  are still never read back, and `test=core_reset` checks store 2 only.
+
+## After release 1.0
+
+The main branch has moved on from the release by one RTL step, not yet
+rebuilt from a clean checkout. Commit `593cd32` registers the register
+answers once per half of the row and picks the mismatch log's record with a
+one-hot select, the two cones that release 1.0 still carried across the
+row in one cycle (design review R7). Store and partition register accesses
+take 7 core cycles instead of 6, which software does not see. Its whole
+sign-off run (run E, [answer stage](runs/top_answer_stage.rst)) gives
+SIGNOFF FAIL, and `signoff/pending` holds its figures:
+
+| Figure | Release 1.0 | Run E |
+|---|---|---|
+| Setup at SS, endpoints | -141.8 ps, 67 | -70.4 ps, 166, in the tag pool on ungated skew |
+| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -73.6, -98.2, -135.6 ps |
+| Slew and load, pins over at SS | 2,237 and 24 | 1,809 and 12 |
+| Clock pin slew at TT | 150.1 ps | 185.5 ps |
+| Skew at the port registers | within 62.5 ps | 63.3 ps at one register |
+| Static drop on VDD at the top | 1.42% | 1.61%, over the top's 1.5% share |
+| Trunk report at SS: insertion, skew, gate output spread | 759.6, 233.3, 56.7 ps | 687.3, 181.2, 66.8 ps |
+| Summed static drop, VDD | 1.45% | 1.64% |
+| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -79.1 and -135.6 ps |
+
+The run failed two checks that release 1.0 passes (the drop and the port
+register skew), and the partition was not signed off again at this RTL.
+Hold repair on global-route parasitics, tried on run E's clock database,
+made no progress in 36 minutes and was dropped (run F in the same record).
 
 ## Using it
 
