@@ -25,7 +25,7 @@ north   M7     over the channel west of partition N (the    ``p<N>_link_rst_n``,
 north   M7     centre of partition N, x = 42.32 + 84.672 N  ``p<N>_link_clk``
 north   M7     over the channel east of partition N (the    ``p<N>_rx_*``
                margin for port 7), reaching 2 um into it
-west    M4     y = 2.4 to 35.8, in this order upwards       ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``,
+west    M4     y = 2.4 to 35.8, in this order upwards       ``scan_in[17:0]``, ``scan_out[17:0]``, ``scan_en``, ``test_mode``,
                                                             ``rst_core_n``, ``rst_apb_n``, ``clk_apb``
 west    M4     y = 36.7 to 108.6                            ``apb_*``, ``irq``
 inside  M7     x = 338.7, y = 35.1 to 35.4                  ``clk_core``, at the centre of the keep-out's north side
@@ -47,8 +47,8 @@ of the top (design plan, Regional clock gates and the trunk). Over every
 core flop and SRAM clock pin, insertion from the pin is limited to 600 ps
 and skew to 100 ps, and the ten gate outputs to 30 ps of spread.
 
-The routed top misses all three limits at SS, and the skew and spread limits
-at FF. The core clock trunk report of the release build (``make
+The routed top misses all three limits at SS and at TT (insertion 628.3 ps),
+and the skew and spread limits at FF. The core clock trunk report of the release build (``make
 trunk-report``) gives, in func mode and the same in shift:
 
 ===================================  ==============  ===================  ===================
@@ -106,15 +106,16 @@ Hold each reset for at least its minimum length with its clock running,
 and keep every link clock running while the core reset is asserted. The
 interface specification (Clocks and resets) derives these lengths.
 
-==================  ===============  ==================
-Reset               Minimum length   In its own cycles
-==================  ===============  ==================
-``rst_core_n``      160 ns           128 core cycles
-``p<N>_link_rst_n`` 64 ns            16 link cycles
-``rst_apb_n``       40 ns            4 APB cycles
-==================  ===============  ==================
- At power-up the order is as follows, and after a
-later core reset it resumes at step 2.
+=====================  ===============  ==================
+Reset                  Minimum length   In its own cycles
+=====================  ===============  ==================
+``rst_core_n``         160 ns           128 core cycles
+``p<N>_link_rst_n``    64 ns            16 link cycles
+``rst_apb_n``          40 ns            4 APB cycles
+=====================  ===============  ==================
+
+At power-up the order is as follows, and after a later core reset it
+resumes at step 2.
 
 1. Start ``clk_core``, every ``p<N>_link_clk`` and ``clk_apb``.
 2. Assert ``rst_core_n`` and release it after its minimum length.

@@ -25,10 +25,10 @@ gate-level simulation, clock-domain crossings, mutants and coverage.
 In the build itself the top's verdict was SIGNOFF FAIL, because its record
 check compared the run with figures that commit `172551e` still held from
 an older layout. Repeated on the same layout with the release commit's
-records (those of this commit), the run gives SIGNOFF OPEN, with 27 checks passed and slack,
-clocks and electrical open. The trunk report and flat timing
-miss as well. Each miss is listed below with its best figure and what
-limits it, and stands in `signoff/pending`. The release bars (`signoff run
+recorded figures, the run gives SIGNOFF OPEN, with 27 checks passed and
+slack, clocks and electrical open. The trunk report and flat timing miss as
+well. Each miss is listed below with its best figure and what limits it,
+and stands in `signoff/pending` at the release commit. The release bars (`signoff run
 signoff/weta_tgx.toml --release`) have not been run, because items are
 open. The clean build repeated the earlier build of the same commit
 exactly, and its trunk report, the hand-off document
