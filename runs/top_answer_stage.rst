@@ -112,6 +112,38 @@ thread, so the run was stopped and the change was not kept. This is the
 third way of repairing hold that has failed on the top (the route ECO of
 run B and a first try at global route are the others).
 
+Clock arrivals at the clock stage and routed
+--------------------------------------------
+
+To see what the clock stage's hold repair worked from, the late arrival of
+``core`` at SS was read at the ten gate clock pins, the ten SRAM clock pins
+and the top's 7,304 other register clock pins, once on run E's clock
+database with placement parasitics and once on its routed database with
+the sign-off extraction (an OpenSTA session each, outside the flow):
+
+.. list-table:: Late arrival of ``core`` at SS, run E
+   :header-rows: 1
+
+   * - Pins
+     - Clock stage (min to max, span)
+     - Routed (min to max, span)
+   * - gate clock pins
+     - 302.5 to 310.1 ps, 7.6 ps
+     - 312.2 to 381.9 ps, 69.7 ps
+   * - SRAM clock pins
+     - 585.8 to 683.5 ps, 97.7 ps
+     - 645.6 to 731.3 ps, 85.6 ps
+   * - the top's register clock pins
+     - 529.2 to 597.7 ps, 68.4 ps
+     - 539.1 to 724.6 ps, 185.4 ps
+
+The earliest sinks land within 10 ps of the estimate, and the latest
+127 ps after it, so the routed spread is nearly three times the one that
+hold repair saw. A third session on the global-route database, with the
+route guides read back, gave arrivals of about 100 ps at the gates and is
+not used: the guides alone evidently do not give the clock nets their
+parasitics.
+
 Next
 ----
 
