@@ -12,7 +12,8 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level as routed](runs/weta_tgx_routed.png)
 
-**Release 1.0**, built from commit `172551e`, is **not signed off**. One
+**Release 1.0** (tag `release-1.0`, commit `3738955`), whose layout is built
+from commit `172551e`, is **not signed off**. One
 `make signoff` from a clean checkout, with the threads pinned, rebuilt both
 levels from their sources to GDS and ran the sign-off command and the
 project's checks on the final layouts ([release build](runs/release_build.rst)).
@@ -121,6 +122,9 @@ judges it:
   away). The surviving control mutant (port 0's descriptor engine with
   `desc_req` inverted at its load step) is equivalent at the ports, shown
   by a trace and a proof ([mutant 102](runs/mutant_102.rst)).
+- The trunk report counts the context store's clock pin in the ungated
+  group and gives each partition's return registers only as a mean
+  (`top_mean`), so neither has a skew figure of its own.
 - At release 1.0 the bench reads back descriptor words of store 2 only, so
   a fault in the read path of any other store goes unseen. Since the
   release, `test=regs` also reads stores 1, 3, 4 and 6; stores 0, 5 and 7
