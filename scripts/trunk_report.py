@@ -38,18 +38,22 @@ def session_table(result):
                  f"output spread {spreads.get('GCLK', '-')} ps (limit {GATE_OUTPUT_SPREAD_PS})")
 
     # LEAF GROUPS
-    lines.append(f"  {'group':<8} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8} "
+    lines.append(f"  {'group':<10} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8} "
                  f"{'inside':>6} {'in_mean':>8} {'top_mean':>8}  limits")
     for fields in records:
         if fields[0] == "group":
             region, count, low, mean, high, skew, inside, inside_mean, top_mean = fields[1:10]
             if not region.startswith("port"):
                 inside, inside_mean, top_mean = "", "", ""
-            lines.append(f"  {region:<8} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
+            lines.append(f"  {region:<10} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
                          f"{inside:>6} {inside_mean:>8} {top_mean:>8}  {mark(high, INSERTION_PS)}")
+        elif fields[0] == "returns":
+            region, count, low, mean, high, skew = fields[1:7]
+            lines.append(f"  {region + ' ret':<10} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
+                         f"{'':>6} {'':>8} {'':>8}  {mark(high, INSERTION_PS)}")
         elif fields[0] == "core":
             count, low, mean, high, skew = fields[1:6]
-            lines.append(f"  {'core':<8} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
+            lines.append(f"  {'core':<10} {count:>6} {low:>8} {mean:>8} {high:>8} {skew:>8} "
                          f"{'':>6} {'':>8} {'':>8}  {mark(high, INSERTION_PS)}, skew {mark(skew, SKEW_PS)}")
 
     # LINK CLOCKS
@@ -114,7 +118,8 @@ def main():
 
     lines = ["Core clock insertion from clk_core and link insertion from each link pin, in ps,",
              "midway between early and late arrival of each sink's active edge. Inside counts a",
-             "port group's sinks in its partition, and top_mean is the mean of the top's return registers.", ""]
+             "port group's sinks in its partition, and top_mean is the mean of the top's return registers,",
+             "which the row marked ret gives alone. The context store's clock pin is the group ctx.", ""]
     missed = []
     exceeded = []
     unable = []

@@ -187,6 +187,20 @@ dict for {region instance} $gates {
   lappend logic {*}$more
 }
 
+# The context store hangs on a leaf of the ungated tree and is reported as
+# a group of its own.
+set ungated {}
+set context {}
+foreach pin [dict get $groups ungated] {
+  if {[string match u_ctx_ram.* [get_full_name $pin]]} {
+    lappend context $pin
+  } else {
+    lappend ungated $pin
+  }
+}
+dict set groups ungated $ungated
+dict set groups ctx $context
+
 # Insertion and skew per group
 # A port's group also lists the sinks inside its partition and the top's
 # return registers apart, since the two are balanced against each other.
@@ -206,6 +220,9 @@ dict for {region sinks} $groups {
   set times [concat $inside $outside]
   record group $region {*}[statistics $times] [llength $inside] \
     [lindex [statistics $inside] 2] [lindex [statistics $outside] 2]
+  if {[llength $inside]} {
+    record returns $region {*}[statistics $outside]
+  }
   if {![llength $times]} {
     lappend problems "leaf group $region is empty"
   }
