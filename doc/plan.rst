@@ -910,7 +910,7 @@ every clock figure below misses the plan.
      - 759.6 ps at the descriptor stores' clock pins (554.0 ps at FF)
    * - skew over every core sink
      - at most 100 ps
-     - 233.3 ps (245.8 ps at FF); the ungated top alone spans 209.1 ps
+     - 233.3 ps (245.8 ps at FF); the ungated top alone spans 207.7 ps
    * - static drop, VDD
      - 1.5% at the top, 0.5% in the partition
      - 1.42% and 0.03%, summed 1.45%
@@ -928,4 +928,4 @@ The three main differences:
   four quarters) spans the whole width and lands 40 to 50 ps after the
   partitions, and it sets the insertion.
 - The ungated top's tree, grown by the tree builder from a root above the
-  keep-out, spreads over 209 ps, twice the skew limit.
+  keep-out, spreads over 208 ps, twice the skew limit.

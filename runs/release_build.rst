@@ -107,6 +107,13 @@ What failed, and why
   10.368 um, SRAM orientation and distance, the keep-out empty and
   obstructed on M1 to M7, pins on their sides and layers, chains 16 and 17.
 
+After the release the trunk report gained two groups, the context store's
+clock pin and each port's return registers on their own. The new report
+was written from the release build's sign-off folders both in the clean
+clone and in the working folder, and the two copies are identical. That
+copy is the committed Core clock trunk report, so its figures are those of
+the release layout.
+
 Hand-off views
 --------------
 

@@ -95,7 +95,7 @@ judges it:
   descriptor stores and skew 233.3 ps at SS. The gates' clock pins land at
   363 to 419 ps, where the clock stage estimated 219 to 222 ps; the
   descriptor stores' tree spans the width and lands last, and the ungated
-  top's own tree alone spans 209 ps. Three trunk designs have missed these
+  top's own tree alone spans 208 ps. Three trunk designs have missed these
   limits (the first trunk, the 90 um stretches with repeaters and the
   triple-width rule, and a routed clock ECO that could not be rerouted).
 - Top electrical: 2,237 pins slew over 320 ps at SS and 24 pins carry more
@@ -122,9 +122,6 @@ judges it:
   away). The surviving control mutant (port 0's descriptor engine with
   `desc_req` inverted at its load step) is equivalent at the ports, shown
   by a trace and a proof ([mutant 102](runs/mutant_102.rst)).
-- The trunk report counts the context store's clock pin in the ungated
-  group and gives each partition's return registers only as a mean
-  (`top_mean`), so neither has a skew figure of its own.
 - At release 1.0 the bench reads back descriptor words of store 2 only, so
   a fault in the read path of any other store goes unseen. Since the
   release, `test=regs` also reads stores 1, 3, 4 and 6; stores 0, 5 and 7
