@@ -69,8 +69,9 @@ clock pins, loaded as the SRAM's typical-only view gives them, which makes
 insertion and skew estimates. Most of the skew is the ungated top's own tree,
 whose sinks span 526.3 to 734.0 ps at SS. The context store's clock pin,
 hung on a leaf of that tree, lands at 735.4 ps, and each partition's 259
-return registers at the top lie within 5.2 to 9.4 ps of each other, 25 to
-35 ps ahead of the partition's own sinks.
+return registers at the top lie within 5.2 to 9.4 ps of each other, and
+their mean is 2.9 to 34.5 ps ahead of the mean of the partition's own
+sinks.
 
 Each ``p<N>_link_clk`` (250 MHz, 100 MHz in shift) enters at the centre of
 its partition and goes straight into the port's own link tree there, with
