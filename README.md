@@ -12,8 +12,8 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level as routed](runs/weta_tgx_routed.png)
 
-**Release 1.0** (tag `release-1.0`, commit `3738955`), whose layout is built
-from commit `172551e`, is **not signed off**. One
+**Release 1.0** (commit `3738955`), whose layout is built from commit
+`172551e`, is **not signed off**. One
 `make signoff` from a clean checkout, with the threads pinned, rebuilt both
 levels from their sources to GDS and ran the sign-off command and the
 project's checks on the final layouts ([release build](runs/release_build.rst)).
