@@ -122,6 +122,13 @@ judges it:
   away). The surviving control mutant (port 0's descriptor engine with
   `desc_req` inverted at its load step) is equivalent at the ports, shown
   by a trace and a proof ([mutant 102](runs/mutant_102.rst)).
+- Four partition mutants survive, none traced to a proof: the offset of
+  `RX_BEATS_HI` with bit 1 inverted (an unaligned offset, so the read
+  returns 0, which is also the true value below 2^32 beats), a term of the
+  link side's idle flag (`tx_in_frame`), bit 29 of the command counter, and
+  the control mutant that loads the `TX_BEATS_HI` snapshot on every read
+  instead of on the `TX_BEATS_LO` read, which shows only when the low word
+  carries between the two reads. The bench reaches neither counter range.
 - At release 1.0 the bench reads back descriptor words of store 2 only, so
   a fault in the read path of any other store goes unseen. Since the
   release, `test=regs` also reads stores 1, 3, 4 and 6; stores 0, 5 and 7
