@@ -579,8 +579,12 @@ change has not been placed. R7-1, R7-2 and R7-4 were fixed in the plan as
 proposed. For R7-3, ``test=regs`` now reads every word of stores 1, 3, 4 and
 6 back to back, alternating the halves, and reads ``PROG`` of ports 5 and 2
 in turn. It fails (8 failures) on an RTL copy whose response leaves out the
-east half's word. Stores 0, 5 and 7 are still never read back, and
-``test=core_reset`` checks the descriptors of store 2 only.
+east half's word. After the step, ``test=regs`` reads all eight stores, each
+with a descriptor of its own, and ``test=core_reset`` reads back descriptor
+0 and a descriptor at index 128 of its own in every store. On an RTL copy
+with bit 0 of store 5's answer inverted, and on one that answers a read of
+store 7 from store 6, the earlier bench passed all 12 runs, and the new one
+fails ``regs`` (4 failures each) and ``core_reset`` (8 and 6).
 
 .. list-table::
    :header-rows: 1
@@ -630,7 +634,8 @@ east half's word. Stores 0, 5 and 7 are still never read back, and
        ``silent`` and ``resets`` with seeds 1 to 3).
      - Read back a descriptor word from one store in each half in
        ``test=regs``, and read stores of the two halves back to back.
-     - ``test=regs``, read-back of stores 1, 3, 4 and 6
+     - ``test=regs`` (all eight stores read back) and ``test=core_reset``
+       (the descriptors of all eight stores kept through the reset)
    * - R7-4
      - minor
      - The plan (Mismatch records) says that ``write_select`` sends the port

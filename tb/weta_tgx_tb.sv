@@ -312,6 +312,19 @@ module weta_tgx_tb;
     drives[port].prog.store[index] = descriptor;
   endtask
 
+  task automatic expect_descriptor(input int port, input int index, input descriptor_t descriptor, input string name);
+    for (int word = 0; word < 4; word++)
+      expect_reg(descriptor_address(port, index, word), descriptor_word(descriptor, word), 32'hFFFF_FFFF, name);
+  endtask
+
+  // A descriptor of its own in every store, so that a word from another store or half shows.
+  function automatic descriptor_t store_pattern(int port);
+    logic [31:0] mix;
+    mix = 32'h9E37_79B9 * 32'(port + 1);
+    return make_descriptor({mix[31:24] ^ 8'hC3, mix ^ 32'h5A5A_A5A5}, 1 + (port * 523) % 4096, port[0], port[1],
+                           ~mix, 1 + (port * 7919) % 65536, (port * 40503 + 12345) % 65536);
+  endfunction
+
   task automatic set_program(input int port, input int first, input int last, input bit repeat_flag);
     drives[port].prog.set_program(first, last, repeat_flag);
     write_port(port, PORT_PROG, drives[port].prog.prog_word());
@@ -1103,8 +1116,10 @@ module weta_tgx_tb;
   // CORE RESET ALONE
 
   task automatic test_core_reset();
+    localparam int KEPT_INDEX = 128;   // outside the streams' program
     logic [31:0] value;
-    logic [31:0] kept [4];
+    descriptor_t kept_stream [PORTS];
+    descriptor_t kept_pattern [PORTS];
     bit          error;
     bit          completed;
 
@@ -1112,9 +1127,13 @@ module weta_tgx_tb;
       drives[port].set_latency(30 + 5 * port, 0);
     drives[0].set_latency(200, 0);
     drives[0].keep_stale = 1;
+    for (int port = 0; port < PORTS; port++)
+      load_descriptor(port, KEPT_INDEX, store_pattern(port));
     start_streams(8'hFF);
-    for (int word = 0; word < 4; word++)
-      kept[word] = descriptor_word(drives[2].prog.store[0], word);
+    for (int port = 0; port < PORTS; port++) begin
+      kept_stream[port] = drives[port].prog.store[0];
+      kept_pattern[port] = drives[port].prog.store[KEPT_INDEX];
+    end
     #(1500.0 + 0.31 * seed);
 
     // minimum length, with an access while the apb side sees it
@@ -1144,8 +1163,11 @@ module weta_tgx_tb;
     expect_port(3, PORT_TAG_LIMIT, TAG_LIMIT_RESET, 32'hFFFF_FFFF, "TAG_LIMIT after core reset");
     expect_port(3, PORT_CMDS, 32'h0, 32'hFFFF_FFFF, "CMDS after core reset");
     expect_port(3, PORT_FRAMES, 32'h0, 32'hFFFF_FFFF, "FRAMES after core reset");
-    for (int word = 0; word < 4; word++)
-      expect_reg(descriptor_address(2, 0, word), kept[word], 32'hFFFF_FFFF, "descriptor kept through core reset");
+    for (int port = 0; port < PORTS; port++) begin
+      expect_descriptor(port, 0, kept_stream[port], $sformatf("store %0d descriptor 0 kept through core reset", port));
+      expect_descriptor(port, KEPT_INDEX, kept_pattern[port],
+                        $sformatf("store %0d descriptor %0d kept through core reset", port, KEPT_INDEX));
+    end
     write_port(1, PORT_PROG, drives[1].prog.prog_word());
     write_port(1, PORT_CTRL, CTRL_START);
     #(300.0);
@@ -1583,19 +1605,6 @@ module weta_tgx_tb;
       fail($sformatf("write %08h to %s ended without PSLVERR", data, name));
   endtask
 
-  task automatic expect_descriptor(input int port, input int index, input descriptor_t descriptor, input string name);
-    for (int word = 0; word < 4; word++)
-      expect_reg(descriptor_address(port, index, word), descriptor_word(descriptor, word), 32'hFFFF_FFFF, name);
-  endtask
-
-  // A descriptor of its own in every store, so that a word from another store or half shows.
-  function automatic descriptor_t store_pattern(int port);
-    logic [31:0] mix;
-    mix = 32'h9E37_79B9 * 32'(port + 1);
-    return make_descriptor({mix[31:24] ^ 8'hC3, mix ^ 32'h5A5A_A5A5}, 1 + (port * 523) % 4096, port[0], port[1],
-                           ~mix, 1 + (port * 7919) % 65536, (port * 40503 + 12345) % 65536);
-  endfunction
-
   function automatic string half_name(int port);
     return port < 4 ? "west" : "east";
   endfunction
@@ -1636,9 +1645,9 @@ module weta_tgx_tb;
     port_counts_t counts;
     logic [39:0] region;
     longint      base;
-    int          stores [4];
-    descriptor_t patterns [4];
-    int          pattern_index [4];
+    int          stores [PORTS];
+    descriptor_t patterns [PORTS];
+    int          pattern_index [PORTS];
     logic [16:0] chain_address [];
     logic [31:0] chain_expected [];
     string       chain_names [];
@@ -1732,22 +1741,22 @@ module weta_tgx_tb;
     expect_descriptor(2, 6, staged, "descriptor 6 from the staged words");
     expect_descriptor(2, 5, stored, "descriptor 5 untouched");
 
-    // descriptor stores of both halves
-    stores = '{1, 4, 3, 6};
+    // every descriptor store, alternating halves
+    stores = '{1, 4, 3, 6, 0, 5, 2, 7};
     foreach (stores[k]) begin
       patterns[k] = store_pattern(stores[k]);
       pattern_index[k] = 255 - 36 * stores[k];
       load_descriptor(stores[k], pattern_index[k], patterns[k]);
     end
-    chain_address = new[16];
-    chain_expected = new[16];
-    chain_names = new[16];
+    chain_address = new[4 * PORTS];
+    chain_expected = new[4 * PORTS];
+    chain_names = new[4 * PORTS];
     for (int word = 0; word < 4; word++)
       foreach (stores[k]) begin
-        chain_address[4 * word + k] = descriptor_address(stores[k], pattern_index[k], word);
-        chain_expected[4 * word + k] = descriptor_word(patterns[k], word);
-        chain_names[4 * word + k] = $sformatf("%s store %0d descriptor %0d word %0d", half_name(stores[k]),
-                                              stores[k], pattern_index[k], word);
+        chain_address[PORTS * word + k] = descriptor_address(stores[k], pattern_index[k], word);
+        chain_expected[PORTS * word + k] = descriptor_word(patterns[k], word);
+        chain_names[PORTS * word + k] = $sformatf("%s store %0d descriptor %0d word %0d", half_name(stores[k]),
+                                                  stores[k], pattern_index[k], word);
       end
     expect_chain(chain_address, chain_expected, chain_names);
 

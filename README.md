@@ -130,9 +130,9 @@ judges it:
   instead of on the `TX_BEATS_LO` read, which shows only when the low word
   carries between the two reads. The bench reaches neither counter range.
 - At release 1.0 the bench reads back descriptor words of store 2 only, so
-  a fault in the read path of any other store goes unseen. Since the
-  release, `test=regs` also reads stores 1, 3, 4 and 6; stores 0, 5 and 7
-  are still never read back, and `test=core_reset` checks store 2 only.
+  a fault in the read path of any other store goes unseen there. Since the
+  release, `test=regs` reads back all eight stores and `test=core_reset`
+  checks the descriptors of all eight after the reset.
 
 ## After release 1.0
 
