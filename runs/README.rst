@@ -259,3 +259,13 @@ taps aside.
      - 
      - 
      - 
+   * - `top_clock_balance <top_clock_balance.rst>`_
+     - 40af13e with a balance script, not kept
+     - top
+     - run G, core tree padded on global-route parasitics on run E's clock database, stopped at global route (arrivals 350 ps later, M6 overflow 190 to 705)
+     - +0.6 (global route)
+     - 
+     - -122.9 (global route)
+     - 849
+     - not run
+     - 
