@@ -697,10 +697,13 @@ leaf and gate latency (about 0.78 ns at SS), and it is timed in every mode
 and corner with no exception.
 
 The trunk starts at the ``clk_core`` pin on the keep-out's north side at the
-die centre, rises to the clock channel between the partition row and the
-south band, and spans the full width as a balanced tree on M6 and M7 with a
-rule of three times the minimum width and twice the spacing on those two
-layers.
+die centre, rises through the clock channel into the centre channel between
+ports 3 and 4, and spans the full width as a balanced tree on M6 and M7
+with a rule of three times the minimum width and twice the spacing on those
+two layers. Its buffers stand in the channels between partitions, 10.8 um
+above the partitions' south edge, so that its east-to-west wires run on M6
+over the partitions, where the top routes nothing else. Each quarter buffer
+drops to its gates in the clock channel below.
 
 .. list-table:: Core clock budget at SS
    :header-rows: 1
@@ -725,9 +728,9 @@ layers.
 The trunk is built by hand ahead of placement and fixed there, so that the
 placer leaves room for it:
 
-- a buffer beside the ``clk_core`` pin drives one buffer at the centre of the
-  clock channel, which feeds two half buffers and four quarter buffers
-  across the width (``BUFx12f`` throughout). No stretch is longer than
+- a buffer beside the ``clk_core`` pin drives one buffer in the centre
+  channel, which feeds two half buffers and four quarter buffers across the
+  width, each in a channel (``BUFx12f`` throughout). No stretch is longer than
   90 um from one driver, so each centre-to-half stretch of about 170 um has
   a repeater at its middle, and each gate's clock pin is five buffers from
   the pin. On the first routed top a 170 um stretch from one driver took
@@ -784,8 +787,11 @@ Floorplan
      - at the north ends of the channels beside each partition and in the
        die margins west of port 0 and east of port 7
    * - clock channel
-     - about 12 um under the partition row: trunk, gates, the top's
-       repeaters and the boundary registers beside each partition
+     - about 12 um under the partition row: gates, the top's repeaters and
+       the boundary registers beside each partition
+   * - channels between partitions
+     - the trunk's buffers, 10.8 um above the partitions' south edge, and
+       the drive port buffers at their north ends
    * - south band
      - the rest, split at the centre by the PLL keep-out (45 x 35 um on the
        south edge, no cells and no routing on M1 to M7)

@@ -16,6 +16,15 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
+# CLOCK ARRIVALS
+# The clock stage's estimates ran 95 to 140 ps early against the routed
+# tree, and unevenly, while global route came within about 10 ps.
+foreach {label pattern} {gates u_gate_*.u_cell/CLK partitions u_port*/clk_core srams *.u_macro/clk} {
+  set arrivals [lmap pin [get_pins $pattern] {get_property $pin arrival_max_rise}]
+  utl::report [format "Core clock at %d %s: %.1f to %.1f ps" [llength $arrivals] $label \
+    [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
+}
+
 # SETUP ON GLOBAL-ROUTE PARASITICS
 # Routed wires here run 1.35 times their Steiner length, and twice on the
 # register answers through the centre, so placement's estimate was 570 ps

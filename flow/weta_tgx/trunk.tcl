@@ -1,11 +1,12 @@
 # CORE CLOCK TRUNK
 # Built by hand before placement and fixed, so that the cells around it
-# leave room for it. The pin's buffer drives one buffer at the centre of the
-# clock channel, which feeds a binary tree of two half and four quarter
-# buffers across the width. Each quarter buffer drives the gates of the two
-# partitions beside it, the descriptor gate sits beside port 3's and the log
-# gate beside port 4's, so every gate input is four buffers from the pin.
-# The ungated top takes its own branch from the pin's buffer.
+# leave room for it. The pin's buffer drives one buffer in the centre
+# channel between partitions, which feeds a binary tree of two half and four
+# quarter buffers across the width, each in a channel. Each quarter buffer
+# drives the gates of the two partitions beside it, the descriptor gate sits
+# beside port 3's and the log gate beside port 4's, so every gate input is
+# four buffers from the pin. The ungated top takes its own branch from the
+# pin's buffer.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -130,7 +131,13 @@ proc stretch {net x0 y0 x1 y1 name} {
 # clock pin, with its buffer beside it. The descriptor and log gates stand
 # next to ports 3 and 4, on the same quarter buffers.
 set gate_row [expr {$row_bottom - $::gate_row_gap}]
-set trunk_row [expr {$gate_row - 3.24}]
+
+# The trunk's buffers stand in the channels 10.8 um above the partitions'
+# south edge, so that its wires run east to west on M6 over the partitions,
+# where the top routes nothing else. Along the clock channel under the
+# partitions, the router sent the trunk's centre net down to the die's south
+# edge and back (312 ps of slew) and the gate inputs spread 70 ps.
+set trunk_row [expr {$row_bottom + 10.8}]
 set gates {}
 for {set port 0} {$port < 8} {incr port} {
   set x [expr {$::env(TOP_MARGIN) + $port * $port_pitch + $::env(PORT_WIDTH) / 2}]
