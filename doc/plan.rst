@@ -935,3 +935,11 @@ The three main differences:
   partitions, and it sets the insertion.
 - The ungated top's tree, grown by the tree builder from a root above the
   keep-out, spreads over 208 ps, twice the skew limit.
+
+The release trunk stood in the clock channel, and its routed nets detoured
+through the buses there, the centre net as far as the die's south edge.
+Since the release the trunk stands in the channels between partitions, as
+described above (run H). Routed, its gate clock pins land at 251.9 to 275.4
+ps at SS, the gate outputs spread 24.5 ps, and every gated group lands
+within 600 ps. The ungated top's tree is unchanged and is now the latest
+group (up to 713.3 ps), so it sets the insertion and the skew.

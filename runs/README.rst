@@ -269,3 +269,13 @@ taps aside.
      - 849
      - not run
      - 
+   * - `top_trunk_channels <top_trunk_channels.rst>`_
+     - 6c41e40
+     - top
+     - run H, trunk over the partitions, from placement to GDS on run E's floorplan, sign-off checks (slack, clocks, electrical open; see record)
+     - -124.0
+     - -4,058
+     - -73.9 (FF), -103.2 (SS)
+     - 299 (global route)
+     - 0 router
+     - 

@@ -67,8 +67,8 @@ Detailed routing ended with no violation.
 .. image:: weta_tgx_trunk_channels.png
    :width: 600
 
-The sign-off run on it was stopped by the machine's memory limit after 24
-of its 32 checks, when the trunk report and flat timing ran beside it, so
+The sign-off run on it was stopped by the machine's memory limit after 26
+of its 34 checks, when the trunk report and flat timing ran beside it, so
 routing, DRC, IR drop, mutants and the level checks were run again alone
 (below). No figures were recorded from it.
 
@@ -128,6 +128,13 @@ routing, DRC, IR drop, mutants and the level checks were run again alone
    * - Slew and load, pins over at SS
      - 1,809 and 12
      - 1,774 and 28
+   * - Static drop on VDD at the top (share 1.5%), summed with the partition
+     - 1.613%, 1.64%
+     - 1.47%, 1.50%
+
+The static drop now passes at 1.47% on VDD, worst at an ungated tree
+buffer at (230.1, 77.0) um, the same area as run E's worst node. Routing and
+mutants pass in the second run.
 
 The trunk now lands where the clock stage planned it: the log gate's clock
 pin is at 267.9 ps routed, and every gated group (partitions with their own

@@ -98,6 +98,10 @@ judges it:
   top's own tree alone spans 208 ps. Three trunk designs have missed these
   limits (the first trunk, the 90 um stretches with repeaters and the
   triple-width rule, and a routed clock ECO that could not be rerouted).
+  After the release a fourth, with the trunk over the partitions (run H),
+  brought the gate outputs within 24.5 ps and every gated group within
+  600 ps; the ungated top's own tree now sets insertion (713.3 ps) and skew
+  (214.5 ps at SS).
 - Top electrical: 2,237 pins slew over 320 ps at SS and 24 pins carry more
   than 46.08 fF, on routed wires longer than estimated; repair on
   global-route parasitics made no progress in 5 minutes on 51,000 nets.
@@ -136,31 +140,42 @@ judges it:
 
 ## After release 1.0
 
-The main branch has moved on from the release by one RTL step, not yet
-rebuilt from a clean checkout. Commit `593cd32` registers the register
-answers once per half of the row and picks the mismatch log's record with a
-one-hot select, the two cones that release 1.0 still carried across the
-row in one cycle (design review R7). Store and partition register accesses
-take 7 core cycles instead of 6, which software does not see. Its whole
-sign-off run (run E, [answer stage](runs/top_answer_stage.rst)) gives
-SIGNOFF FAIL, and `signoff/pending` holds its figures:
+The main branch has moved on from the release by one RTL step and one
+change of the clock trunk, neither yet rebuilt from a clean checkout.
+Commit `593cd32` registers the register answers once per half of the row
+and picks the mismatch log's record with a one-hot select, the two cones
+that release 1.0 still carried across the row in one cycle (design review
+R7). Store and partition register accesses take 7 core cycles instead of 6,
+which software does not see. Commit `6c41e40` moves the trunk's buffers into
+the channels between partitions, so that its wires run on M6 over the
+partitions instead of through the crowded clock channel, where the router
+had sent its centre net down to the die's south edge and back
+([clock arrivals by stage](runs/top_clock_balance.rst),
+[trunk over the partitions](runs/top_trunk_channels.rst)). The partition
+signs off again at `40af13e` (SIGNOFF PASS), whose bench reads back all
+eight descriptor stores. The top's figures, and `signoff/pending`, come from
+run H at `6c41e40`:
 
-| Figure | Release 1.0 | Run E |
-|---|---|---|
-| Setup at SS, endpoints | -141.8 ps, 67 | -70.4 ps, 166, in the tag pool on ungated skew |
-| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -73.6, -98.2, -135.6 ps |
-| Slew and load, pins over at SS | 2,237 and 24 | 1,809 and 12 |
-| Clock pin slew at TT | 150.1 ps | 185.5 ps |
-| Skew at the port registers | within 62.5 ps | 63.3 ps at one register |
-| Static drop on VDD at the top | 1.42% | 1.61%, over the top's 1.5% share |
-| Trunk report at SS: insertion, skew, gate output spread | 759.6, 233.3, 56.7 ps | 687.3, 181.2, 66.8 ps |
-| Summed static drop, VDD | 1.45% | 1.64% |
-| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -79.1 and -135.6 ps |
+| Figure | Release 1.0 | Run E (`593cd32`) | Run H (`6c41e40`) |
+|---|---|---|---|
+| Setup at SS, endpoints | -141.8 ps, 67 | -70.4 ps, 166 | -124.0 ps, 104 |
+| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -73.6, -98.2, -135.6 ps | -103.2, -83.8, -73.9 ps |
+| Slew and load, pins over at SS | 2,237 and 24 | 1,809 and 12 | 1,774 and 28 |
+| Clock pin slew at TT | 150.1 ps | 185.5 ps | 261.8 ps |
+| Skew at the port registers (limit 62.5 ps) | within | 63.3 ps | 91.2 ps |
+| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.61%, 1.64% | 1.47%, 1.50% |
+| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 66.8 ps | 24.5 ps |
+| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 687.3, 181.2 ps | 713.3, 214.5 ps |
+| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -79.1 and -135.6 ps | -195.0 and -79.6 ps |
 
-The run failed two checks that release 1.0 passes (the drop and the port
-register skew), and the partition was not signed off again at this RTL.
-Hold repair on global-route parasitics, tried on run E's clock database,
-made no progress in 36 minutes and was dropped (run F in the same record).
+Run H lands every gated group where the clock stage planned it and within
+600 ps, and its gate outputs meet the 30 ps spread for the first time. The
+ungated top is now the latest group, 44 ps later on average than the clock
+stage's estimate and up to 713.3 ps, so setup fails where it launches into
+a gated capture, and skew is worse than in run E, where the trunk's detours
+made the gated branches late by about as much. Hold repair on global-route
+parasitics (run F) and padding the tree at global route (run G) were tried
+on run E and dropped.
 
 ## Using it
 
