@@ -133,8 +133,12 @@ routing, DRC, IR drop, mutants and the level checks were run again alone
      - 1.47%, 1.50%
 
 The static drop now passes at 1.47% on VDD, worst at an ungated tree
-buffer at (230.1, 77.0) um, the same area as run E's worst node. Routing and
-mutants pass in the second run.
+buffer at (230.1, 77.0) um, the same area as run E's worst node. Routing,
+the DRC deck (313 of the die's 1,564 windows, no marker outside the classes
+that stock blocks break too), mutants (the same four survivors) and the
+level check pass in the second run. Its goals check had no bench or
+placement figures to read, since those checks ran only in the first run,
+where the bench passed with 1000 beats per 1000 link cycles.
 
 The trunk now lands where the clock stage planned it: the log gate's clock
 pin is at 267.9 ps routed, and every gated group (partitions with their own
