@@ -14,8 +14,9 @@ Fix
 The trunk's buffers now stand in the channels between partitions, 10.8 um
 above the partitions' south edge, instead of in the clock channel under
 them. Its east-to-west wires then run on M6 over the partitions, which use
-M1 to M5 and over which the top routes nothing but its own straps, so the
-corridor is kept by the floorplan. Each quarter buffer drops to its gates
+M1 to M5 and over which the top routes little besides its own straps (run
+E's route guides fill about 3% of M6 there), so the corridor is kept by the
+floorplan. Each quarter buffer drops to its gates
 in the clock channel below, and the rise from the pin goes up the centre
 channel between ports 3 and 4. Nothing else changed: run H is the RTL and
 flow of run E with the trunk moved, built from placement on run E's
@@ -53,7 +54,11 @@ Global route
      - 332 (190)
      - 299 (191)
 
-The gates arrive about 45 ps earlier and 38 ps apart instead of 48, and
+Run E's gate and partition figures here were read in a session of their
+own that routed its global-route database again (clock arrivals by stage),
+and its setup and hold figures come from its own global route stage and
+from run F's. The gates arrive about 45 ps earlier and 38 ps apart instead
+of 48, and
 hold at global route is 107 ps better. Setup before repair is worse, with
 ``u_gate_ctrl.gate_enable[1]`` the worst endpoint (-277.3 ps), and the
 repair, which reported +0.6 ps on its own estimate, left -39.6 ps after the
