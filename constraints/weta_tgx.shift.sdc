@@ -37,6 +37,13 @@ set_case_analysis 0 [get_pins {u_port*/tx_data[62] u_port*/tx_data[63]}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
+# SLEW LIMIT
+# The library's limit, set on the whole design because the partitions'
+# timing views carry none on their pins. Without it repair left the time
+# count's broadcast to the eight partitions at 0.8 ns of slew on placement's
+# estimate (1.4 ns routed).
+set_max_transition 320 [current_design]
+
 source /opt/signoff/sdc.tcl
 set core_edge [at_mean_arrival core]
 set apb_edge [at_mean_arrival apb]

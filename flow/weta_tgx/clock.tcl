@@ -56,7 +56,12 @@ proc mean_arrival {iterms} {
 # slew on the first routed top). It is lifted for one repair to build their
 # buffer trees, and the constraints read below set it again.
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design
+
+# The same repair covers every other net, with a margin on slew and
+# capacitance, because placement's wires are shorter than the routed ones.
+# Run H met the limits here and still routed 1,774 pins over the slew limit
+# and 28 over the capacitance limit.
+repair_design -slew_margin 20 -cap_margin 20
 
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the port delays count from the registers' mean
@@ -70,7 +75,12 @@ set sram [$block findInst u_ctx_ram.u_macro]
 set sram_clock [$sram findITerm clk]
 lassign [$sram_clock getAvgXY] found pin_x pin_y
 set nearest {}
-foreach buffer [lindex [tree_below [$block findNet trunk_ungated_out]] 0] {
+set ungated_columns [lmap column {0 1 2 3 4 5 6 7} {string cat ungated_column$column}]
+set ungated_buffers {}
+foreach column $ungated_columns {
+  lappend ungated_buffers {*}[lindex [tree_below [$block findNet ${column}_out]] 0]
+}
+foreach buffer $ungated_buffers {
   set leaf 0
   foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
     if {[$iterm isInputSignal] && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
@@ -117,8 +127,8 @@ if {$port_insertion eq {}} {
 # goes back onto its gate buffer's net, so that pads for the port's return
 # registers never delay it.
 set branches {}
-foreach region {ungated desc log port0 port1 port2 port3 port4 port5 port6 port7} {
-  set root [$block findNet [expr {$region eq "ungated" ? "trunk_ungated_out" : "gate_buffer_${region}_out"}]]
+foreach region [concat $ungated_columns {desc log port0 port1 port2 port3 port4 port5 port6 port7}] {
+  set root [$block findNet [expr {[string match ungated_* $region] ? "${region}_out" : "gate_buffer_${region}_out"}]]
   set partition [$block findInst u_$region]
   set partition_pin {}
   if {$partition ne "NULL"} {

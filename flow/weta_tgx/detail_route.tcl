@@ -9,7 +9,7 @@
 create_ndr -name trunk -width {M2:M5 *1 M6:M7 *3} -spacing {M2:M5 *1 M6:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if {([string match trunk_*_out $name] && $name ne "trunk_ungated_out") || [string match desc_tree_*_out $name]} {
+  if {[string match trunk_*_out $name] || [string match desc_tree_*_out $name]} {
     assign_ndr -ndr trunk -net $name
   }
 }

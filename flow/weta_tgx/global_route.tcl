@@ -24,6 +24,14 @@ foreach {label pattern} {gates u_gate_*.u_cell/CLK partitions u_port*/clk_core s
   utl::report [format "Core clock at %d %s: %.1f to %.1f ps" [llength $arrivals] $label \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
 }
+set arrivals {}
+foreach pin [all_registers -clock [get_clocks core] -clock_pins] {
+  if {![string match u_port* [get_full_name $pin]]} {
+    lappend arrivals [get_property $pin arrival_max_rise]
+  }
+}
+utl::report [format "Core clock at %d top registers: %.1f to %.1f ps, mean %.1f ps" [llength $arrivals] \
+  [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals] [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]]
 
 # SETUP ON GLOBAL-ROUTE PARASITICS
 # Routed wires here run 1.35 times their Steiner length, and twice on the
