@@ -5,8 +5,8 @@
 # quarter buffers across the width, each in a channel. Each quarter buffer
 # drives the gates of the two partitions beside it, the descriptor gate sits
 # beside port 3's and the log gate beside port 4's, so every gate input is
-# four buffers from the pin. The ungated top takes its own branch from the
-# pin's buffer.
+# four buffers from the pin. The ungated top's sinks wait on a branch of
+# their own until the clock step moves them onto the quarter buffers.
 
 set block [ord::get_db_block]
 set db [ord::get_db]
@@ -210,10 +210,8 @@ foreach half {0 1} {
 }
 
 # UNGATED TOP
-# Its own branch from the pin's buffer, rooted just above the keep-out, so
-# that its tree across the centre and the west end starts early. The tree
-# builder grows the tree below the root buffer, and the clock step pads it
-# to the target.
+# One net from the pin's buffer for placement. The clock step splits it by
+# column once the sinks are placed.
 foreach iterm $ungated_loads {
   $iterm disconnect
 }
