@@ -22,17 +22,12 @@ $sram_clock disconnect
 # spread 172 ps at SS in run H, while the trunk's gate inputs spread 22 ps.
 # The sinks are therefore split into the eight columns of the floorplan (a
 # partition's width with half a channel each side), and each column gets a
-# driver and a tree of its own. Each driver hangs on the trunk's quarter
-# buffer above it through a head buffer in the same channel, so that its
-# drop is a net of two pins. In run I one buffer per quarter drove both
-# drivers, the net's branch point fell in the crowded south band, and global
-# route took that net round by the die's south edge (105 ps).
-#
-# The driver and its pads stand in the clock channel on the gate row, above
-# the middle of the column's sinks. Placed at the middle itself (run J),
-# legalization moved the drivers of the crowded centre columns 10 to 14 um
-# down onto the descriptor stores' tree row, and that tree's quarter net
-# beside them was routed round them (170 to 190 ps of slew at two stores).
+# driver at the middle of its sinks and a tree of its own. Each driver hangs
+# on the trunk's quarter buffer above it through a head buffer in the same
+# channel, so that its drop is a net of two pins, which the router can take
+# over the partition and down on M7. In run I one buffer per quarter drove
+# both drivers, the net's branch point fell in the crowded south band, and
+# global route took that net round by the die's south edge (105 ps).
 set dbu [$block getDbUnitsPerMicron]
 set trunk_cell [[ord::get_db] findMaster $::trunk_buffer]
 set ungated_root [$block findInst trunk_ungated]
@@ -67,8 +62,6 @@ proc clock_buffer {master name input x y} {
   return $output
 }
 
-set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-set gate_row [expr {$die_height - $::env(PORT_HEIGHT) - $::gate_row_gap}]
 set ungated_tree_nets {}
 for {set quarter 0} {$quarter < 4} {incr quarter} {
   set quarter_buffer [$block findInst trunk_quarter$quarter]
@@ -89,15 +82,14 @@ for {set quarter 0} {$quarter < 4} {incr quarter} {
     set sinks [dict get $columns $column]
     set centre_x [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 1}]] / [llength $sinks]}]
     set centre_y [expr {[tcl::mathop::+ {*}[lmap sink $sinks {lindex $sink 2}]] / [llength $sinks]}]
-    set column_net [clock_buffer $trunk_cell ungated_column$column $head_net $centre_x $gate_row]
+    set column_net [clock_buffer $trunk_cell ungated_column$column $head_net $centre_x $centre_y]
     foreach sink $sinks {
       set iterm [lindex $sink 0]
       $iterm disconnect
       $iterm connect $column_net
     }
     lappend ungated_tree_nets [$column_net getName]
-    utl::report [format "Ungated column %d: %d sinks around (%.1f, %.1f), driver at (%.1f, %.1f)" \
-      $column [llength $sinks] $centre_x $centre_y $centre_x $gate_row]
+    utl::report [format "Ungated column %d: %d sinks, driver at (%.1f, %.1f)" $column [llength $sinks] $centre_x $centre_y]
   }
 }
 odb::dbInst_destroy $ungated_root
