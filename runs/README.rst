@@ -279,3 +279,23 @@ taps aside.
      - 299 (global route)
      - 0 router
      - 
+   * - `top_ungated_columns <top_ungated_columns.rst>`_
+     - eb68942 without its head buffers
+     - top
+     - run I, ungated top in eight column trees on the trunk's quarters, from the clock stage to GDS on run H's placement, not signed off (one quarter's drop routed round the south edge)
+     - -84.1 (own session)
+     - 
+     - -310.6 (global route)
+     - 238 (global route)
+     - 0 router
+     - 
+   * - `top_ungated_columns <top_ungated_columns.rst>`_
+     - acda405
+     - top
+     - run J, a head buffer per column and the slew limit in the constraints, from synthesis to GDS, whole sign-off run recorded (FAIL only on the clocks row left pending; slack and electrical open)
+     - -103.0
+     - -2,965
+     - -94.5 (FF), -31.6 (SS)
+     - 277 (global route)
+     - 0 router, 0 deck
+     - 6,366

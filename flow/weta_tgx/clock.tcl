@@ -69,21 +69,6 @@ repair_design -slew_margin 20 -cap_margin 20
 set ::clock_tree_built 1
 read_sdc $::env(TGX_SDC)
 
-# UNGATED COLUMN DRIVERS
-# The tree builder moves each column's driver to the root of the tree that
-# it builds, and legalization pushed the crowded centre columns' drivers down
-# onto the descriptor stores' tree row (run J). Each driver, and so the pads
-# that follow it, goes back to the gate row above its column.
-set gate_row [expr {[[$block getDieArea] yMax] / double($dbu) - $::env(PORT_HEIGHT) - $::gate_row_gap}]
-foreach column {0 1 2 3 4 5 6 7} {
-  set driver [$block findInst ungated_column$column]
-  if {$driver eq "NULL"} {
-    error "no ungated column driver ungated_column$column"
-  }
-  lassign [$driver getLocation] x y
-  $driver setLocation $x [expr {round($gate_row * $dbu)}]
-}
-
 # CONTEXT STORE CLOCK
 # On the leaf buffer of the ungated tree nearest to its clock pin.
 set sram [$block findInst u_ctx_ram.u_macro]
