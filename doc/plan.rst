@@ -943,3 +943,13 @@ described above (run H). Routed, its gate clock pins land at 251.9 to 275.4
 ps at SS, the gate outputs spread 24.5 ps, and every gated group lands
 within 600 ps. The ungated top's tree is unchanged and is now the latest
 group (up to 713.3 ps), so it sets the insertion and the skew.
+
+The ungated top's sinks are now split into the eight columns of the
+floorplan (a partition's width and half a channel each side), and each
+column has a driver and a tree of its own. The driver hangs on the trunk's
+quarter buffer above it through a head buffer in the same channel, so the
+ungated sinks start from the same balanced trunk as the gates, and the
+padding step balances each column as a branch of its own (run J). Routed,
+the ungated top spans 504.0 to 604.7 ps at SS, with the column around the
+tag pool and the context store the latest, and the core skew is 137.7 ps.
+The descriptor stores 2 and 3 (up to 637.9 ps) now set the insertion.

@@ -100,13 +100,15 @@ judges it:
   triple-width rule, and a routed clock ECO that could not be rerouted).
   After the release a fourth, with the trunk over the partitions (run H),
   brought the gate outputs within 24.5 ps and every gated group within
-  600 ps; the ungated top's own tree now sets insertion (713.3 ps) and skew
-  (214.5 ps at SS).
+  600 ps, and a fifth, with the ungated top in eight column trees on the
+  trunk (run J), brought insertion to 637.9 ps and skew to 137.7 ps at SS,
+  with the gate outputs at 33.5 ps (below).
 - Top electrical: 2,237 pins slew over 320 ps at SS and 24 pins carry more
   than 46.08 fF, on routed wires longer than estimated; repair on
   global-route parasitics made no progress in 5 minutes on 51,000 nets.
   10 clock pins slew above 60 ps at TT (150.1 ps worst), on leaf nets
-  routed round the crowded centre.
+  routed round the crowded centre; in run J every clock pin is within
+  60 ps (34.5 ps worst), and 1,700 pins still slew over 320 ps.
 - The partition's routed utilization is 59.4% against the 58% that sized it.
   947 of its 2,672 hold buffers sit on scan links for the 12 ps margin alone;
   a 6 ps margin would leave about 92 of them, and needs both levels rebuilt.
@@ -140,42 +142,52 @@ judges it:
 
 ## After release 1.0
 
-The main branch has moved on from the release by one RTL step and one
-change of the clock trunk, neither yet rebuilt from a clean checkout.
-Commit `593cd32` registers the register answers once per half of the row
-and picks the mismatch log's record with a one-hot select, the two cones
-that release 1.0 still carried across the row in one cycle (design review
-R7). Store and partition register accesses take 7 core cycles instead of 6,
-which software does not see. Commit `6c41e40` moves the trunk's buffers into
-the channels between partitions, so that its wires run on M6 over the
-partitions instead of through the crowded clock channel, where the router
-had sent its centre net down to the die's south edge and back
+The main branch has moved on from the release by one RTL step and three
+changes of the core clock, none yet rebuilt by `make signoff` from a clean
+checkout. Commit `593cd32` registers the register answers once per half of
+the row and picks the mismatch log's record with a one-hot select, the two
+cones that release 1.0 still carried across the row in one cycle (design
+review R7). Store and partition register accesses take 7 core cycles
+instead of 6, which software does not see. Commit `6c41e40` moves the
+trunk's buffers into the channels between partitions, so that its wires run
+on M6 over the partitions instead of through the crowded clock channel
 ([clock arrivals by stage](runs/top_clock_balance.rst),
-[trunk over the partitions](runs/top_trunk_channels.rst)). The partition
-signs off again at `40af13e` (SIGNOFF PASS), whose bench reads back all
-eight descriptor stores. The top's figures, and `signoff/pending`, come from
-run H at `6c41e40`:
+[trunk over the partitions](runs/top_trunk_channels.rst)). Commit `acda405`
+splits the ungated top's clock into eight column trees, each hung on the
+trunk's quarter buffer above it through a head buffer of its own, and sets
+the library's slew limit on the whole top in its constraints, so that
+repair sees the partitions' pins
+([ungated top in column trees](runs/top_ungated_columns.rst)). The
+partition signs off again at `40af13e` (SIGNOFF PASS), whose bench reads
+back all eight descriptor stores. The top's figures, `runs/signoff.csv` and
+`signoff/pending` come from run J, built from synthesis to GDS at `acda405`
+and signed off in one whole run:
 
-| Figure | Release 1.0 | Run E (`593cd32`) | Run H (`6c41e40`) |
+| Figure | Release 1.0 | Run H (`6c41e40`) | Run J (`acda405`) |
 |---|---|---|---|
-| Setup at SS, endpoints | -141.8 ps, 67 | -70.4 ps, 166 | -124.0 ps, 104 |
-| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -73.6, -98.2, -135.6 ps | -103.2, -83.8, -73.9 ps |
-| Slew and load, pins over at SS | 2,237 and 24 | 1,809 and 12 | 1,774 and 28 |
-| Clock pin slew at TT | 150.1 ps | 185.5 ps | 261.8 ps |
-| Skew at the port registers (limit 62.5 ps) | within | 63.3 ps | 91.2 ps |
-| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.61%, 1.64% | 1.47%, 1.50% |
-| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 66.8 ps | 24.5 ps |
-| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 687.3, 181.2 ps | 713.3, 214.5 ps |
-| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -79.1 and -135.6 ps | -195.0 and -79.6 ps |
+| Setup at SS, endpoints | -141.8 ps, 67 | -124.0 ps, 104 | -103.0 ps, 89 |
+| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -103.2, -83.8, -73.9 ps | -31.6, -63.7, -94.5 ps |
+| Slew and load, pins over at SS | 2,237 and 24 | 1,774 and 28 | 1,700 and 11 |
+| Clock pin slew at TT (limit 60 ps) | 150.1 ps | 261.8 ps | 34.5 ps |
+| Skew at the port registers (limit 62.5 ps) | within | 91.2 ps | 6.7 ps |
+| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.47%, 1.50% | 1.37%, 1.40% |
+| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 24.5 ps | 33.5 ps |
+| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 713.3, 214.5 ps | 637.9, 137.7 ps |
+| Trunk report: skew at TT, FF | 240.3, 245.8 ps | 170.0, 144.8 ps | 133.6, 134.0 ps |
+| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -195.0 and -79.6 ps | -103.0 and -94.5 ps |
 
-Run H lands every gated group where the clock stage planned it and within
-600 ps, and its gate outputs meet the 30 ps spread for the first time. The
-ungated top is now the latest group, 44 ps later on average than the clock
-stage's estimate and up to 713.3 ps, so setup fails where it launches into
-a gated capture, and skew is worse than in run E, where the trunk's detours
-made the gated branches late by about as much. Hold repair on global-route
-parasitics (run F) and padding the tree at global route (run G) were tried
-on run E and dropped.
+In run J the clocks group of sign-off passes (clock pin slew and the port
+registers' skew), and its verdict is SIGNOFF FAIL only because the pending
+row for that group, left from run H, had to go; without it the run is OPEN
+on slack and electrical. The ungated top now spans 100.8 ps at SS instead
+of 171.7 ps. The latest sinks are descriptor stores 2 and 3, whose quarter
+net was routed 40 um round the crowded band above the stores, and the
+gates of the quarter west of the centre land about 25 ps after the rest,
+so the gate outputs spread 33.5 ps. Setup now fails on data paths through
+long routed wires at the centre rather than on skew. Hold repair on
+global-route parasitics (run F), padding the tree at global route (run G)
+and moving the column drivers to the gate row (run K) were tried and
+dropped.
 
 ## Using it
 
