@@ -299,3 +299,23 @@ taps aside.
      - 277 (global route)
      - 0 router, 0 deck
      - 6,366
+   * - `top_ungated_columns <top_ungated_columns.rst>`_
+     - 7448775
+     - top
+     - run K, column drivers moved to the gate row after the tree builder, from the clock stage on run J's placement, stopped at global route (gates 306.9 to 361.6 ps)
+     - -280.0 before repair (global route)
+     - 
+     - -90.4 (global route)
+     - 
+     - not run
+     - 
+   * - `top_ungated_columns <top_ungated_columns.rst>`_
+     - e5871aa
+     - top
+     - run L, run J's global route routed again with the descriptor stores' quarter nets on the default rule, not signed off (same detour)
+     - -104.5 (own session)
+     - 
+     - 
+     - 277 (global route)
+     - 0 router
+     - 

@@ -338,4 +338,19 @@ global route the drivers and pads crowded the regional gates:
                                                         (run J 584.5 to 767.6, mean 624.6)
 
 Run K was stopped at global route, and the move was taken out again
-(``e5871aa``). The wire rule change stays and is tried alone in run L.
+(``e5871aa``). The wire rule change was tried alone in run L.
+
+Run L: the stores' quarter nets on the default rule
+---------------------------------------------------
+
+Run L is run J's global-route database routed again with the descriptor
+stores' quarter nets on the default wire rule (``e5871aa``). Routing ended
+with no violation, and the quarter net of stores 2 and 3 took the same
+path as before, down to y = 46 to 53 um and back up to the clock pins at
+y = 85.7 um, because the detailed router follows the global route's
+guides, which already held that path. Stores 2 and 3 landed at 683.3 and
+672.1 ps (OpenSTA session, SS) with 199 and 179 ps of slew, against 679.8
+and 667.8 ps in run J, and no other clock pin moved by more than 3.1 ps.
+The rule change was taken out again, and run L was not signed off. The
+detour is global route's choice in the band above the stores between x =
+200 and 250 um, which the next run has to address there.

@@ -5,14 +5,11 @@
 # it ends or bends (M6.W.3, M7.W.3), which a doubled trunk did at every drop
 # to a buffer's pin. The rule is set only for detailed routing: with it in
 # place, a global route that kept any overflow dropped the rule from one net
-# at a time, with a full reroute for each. The stores' quarter nets, about
-# 25 um from their buffer to two clock pins, keep the default rule: with the
-# wide one the router took a quarter net 40 um south round the crowded band
-# above the stores and back (run J, 190 ps of slew at the pins).
+# at a time, with a full reroute for each.
 create_ndr -name trunk -width {M2:M5 *1 M6:M7 *3} -spacing {M2:M5 *1 M6:M7 *2}
 foreach net [[ord::get_db_block] getNets] {
   set name [$net getName]
-  if {[string match trunk_*_out $name] || ([string match desc_tree_*_out $name] && ![string match desc_tree_quarter*_out $name])} {
+  if {[string match trunk_*_out $name] || [string match desc_tree_*_out $name]} {
     assign_ndr -ndr trunk -net $name
   }
 }
