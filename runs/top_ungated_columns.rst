@@ -352,5 +352,9 @@ guides, which already held that path. Stores 2 and 3 landed at 683.3 and
 672.1 ps (OpenSTA session, SS) with 199 and 179 ps of slew, against 679.8
 and 667.8 ps in run J, and no other clock pin moved by more than 3.1 ps.
 The rule change was taken out again, and run L was not signed off. The
-detour is global route's choice in the band above the stores between x =
-200 and 250 um, which the next run has to address there.
+detour is global route's choice. Run J's route guides pass 1,742 nets
+through the 50 x 16 um window above stores 2 and 3 (x = 200 to 250 um,
+y = 76 to 92 um), most of them the data and address buses of those two
+stores, the log records and the context store's write data, which meet
+the SRAMs' pin edges there, so a clock net of two short drops finds no
+track nearer than the stores' south half.

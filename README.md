@@ -185,9 +185,9 @@ net was routed 40 um round the crowded band above the stores, and the
 gates of the quarter west of the centre land about 25 ps after the rest,
 so the gate outputs spread 33.5 ps. Setup now fails on data paths through
 long routed wires at the centre rather than on skew. Hold repair on
-global-route parasitics (run F), padding the tree at global route (run G)
-and moving the column drivers to the gate row (run K) were tried and
-dropped.
+global-route parasitics (run F), padding the tree at global route (run G),
+moving the column drivers to the gate row (run K) and the default wire
+rule on the stores' quarter nets (run L) were tried and dropped.
 
 ## Using it
 
