@@ -1,10 +1,10 @@
-Top: the ungated top in eight column trees (runs I and J)
-=========================================================
+Top: the ungated top in eight column trees (runs I to L)
+========================================================
 
 After run H the trunk met its gate output spread, and every gated group
 landed within 600 ps at SS. The ungated top (5,511 sinks: tag pool,
 context and log logic, registers, gate control and the descriptor stores'
-request logic) still hung on one tree grown by the tree builder from a root
+access logic) still hung on one tree grown by the tree builder from a root
 above the keep-out. It was eight levels deep, and on run H's routed
 database its leaf buffers' inputs arrived between 533 and 644 ps, so the
 leaves spread 172 ps and set both the insertion (713.3 ps) and the core
@@ -56,15 +56,16 @@ Fix
 
 The clock step now splits the ungated sinks by column: a partition's width
 with half a channel each side, column 0 also taking the west margin and
-column 7 the east one. Each column gets a driver at the middle of its
-sinks, and the tree builder grows a tree below each driver. The drivers
-hang on the trunk's four quarter buffers, two to a quarter, so the ungated
-sinks start from the same balanced trunk as the gates. The padding step
-treats each column as a branch of its own. In the same change the clock
-step's repair got a 20% margin on slew and load, and the top's constraints
-set the library's 320 ps slew limit on the whole design, because the
-partitions' timing views carry no limit on their pins and repair had left
-the time count's broadcast to them at 0.8 ns on placement's estimate.
+column 7 the east one. Each column gets a driver, and the tree builder
+grows a tree below each driver and places the driver at that tree's root.
+The drivers hang on the trunk's four quarter buffers, two to a quarter, so
+the ungated sinks start from the same balanced trunk as the gates. The
+padding step treats each column as a branch of its own. In the same change
+the clock step's repair got a 20% margin on slew and load, and the top's
+constraints set the library's 320 ps slew limit on the whole design,
+because the partitions' timing views carry no limit on their pins and
+repair had left the time count's broadcast to them at 0.8 ns on
+placement's estimate.
 
 Run I: one buffer per quarter
 -----------------------------
@@ -242,7 +243,9 @@ Run J signed off
 The whole sign-off run on run J was recorded (``--record``, figures in
 ``runs/signoff.csv``). Its verdict is SIGNOFF FAIL for one reason: the
 clocks group now passes, and its pending row, left from run H, must go.
-Without that row the run is OPEN on slack and electrical.
+The clocks group, checked again alone without that row (``--only
+clocks``, its own output folder), passes 16 of 16 items, so the run stands
+OPEN on slack and electrical.
 
 ::
 

@@ -178,8 +178,9 @@ and signed off in one whole run:
 
 In run J the clocks group of sign-off passes (clock pin slew and the port
 registers' skew), and its verdict is SIGNOFF FAIL only because the pending
-row for that group, left from run H, had to go; without it the run is OPEN
-on slack and electrical. The ungated top now spans 100.8 ps at SS instead
+row for that group, left from run H, had to go. Checked again without that
+row (`--only clocks`), the group passes, so the run stands OPEN on slack and
+electrical. The ungated top now spans 100.8 ps at SS instead
 of 171.7 ps. The latest sinks are descriptor stores 2 and 3, whose quarter
 net was routed 40 um round the crowded band above the stores, and the
 gates of the quarter west of the centre land about 25 ps after the rest,
