@@ -160,8 +160,9 @@ repair sees the partitions' pins
 ([ungated top in column trees](runs/top_ungated_columns.rst)). The
 partition signs off again at `40af13e` (SIGNOFF PASS), whose bench reads
 back all eight descriptor stores. The top's figures, `runs/signoff.csv` and
-`signoff/pending` come from run J, built from synthesis to GDS at `acda405`
-and signed off in one whole run:
+`signoff/pending` come from run J, whose top was built from synthesis to
+GDS at `acda405` on the release build's partition layout and signed off in
+one whole run:
 
 | Figure | Release 1.0 | Run H (`6c41e40`) | Run J (`acda405`) |
 |---|---|---|---|
