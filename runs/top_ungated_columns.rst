@@ -318,7 +318,9 @@ limit, no longer sets flat timing. What is left:
 - The gates of the quarter west of the centre (ports 2 and 3 and the
   descriptor gate) arrive about 25 ps after the rest, so the gate outputs
   spread 33.5 ps. That quarter's net carried 41.7 fF against 28.8 fF on
-  quarter 2, which has the same five loads.
+  quarter 2, which has the same five loads. Routed, it is 251 um long,
+  159 um of it on M7, against 133 um (44 um on M7) for quarter 2, so it
+  too leaves the short drops to its gates for a path round the centre.
 - Setup fails on data paths through long routed wires in the centre, not
   on skew: the worst path loses 0.28 ns in one buffer behind a wire at
   0.6 ns of slew.
