@@ -19,6 +19,6 @@ set ::trunk_buffer BUFx12f_ASAP7_75t_L
 set ::trunk_span 90.0                     ;# um, longest trunk stretch from one driver
 set ::gate_buffer BUFx4_ASAP7_75t_L
 set ::pad_buffer BUFx4_ASAP7_75t_L
-set ::desc_tree_row 60.0                  ;# um, the row between the SRAMs for the descriptor stores' tree
+set ::desc_tree_row 89.0                  ;# um, the row above the SRAMs for the descriptor stores' tree
 set ::return_pitch 2.0                    ;# um between return registers along a row
 set ::pad_nominal 15.0                    ;# ps, a pad buffer at the slow corner

@@ -221,15 +221,11 @@ foreach iterm $ungated_loads {
 }
 
 # DESCRIPTOR STORES
-# A balanced tree of its own from the descriptor gate's buffer: one buffer
-# at the centre, two halves and four quarters, each quarter driving the
-# clock pins of two neighbouring stores. The tree builder puts macros on a
-# tree of their own that chains buffers across the width and reached a
-# 550 ps slew at the outer stores. The tree's buffers stand between the
-# SRAMs, 26 um below their clock pins, so that its wires cross the SRAMs on
-# M6. In the band above the SRAMs, where the stores' and the context
-# store's buses run, global route sent the net to stores 2 and 3 40 um
-# round the band and it arrived 45 ps after the others.
+# A balanced tree of its own from the descriptor gate's buffer, along the
+# band above the SRAMs: one buffer at the centre, two halves and four
+# quarters, each quarter driving the clock pins of two neighbouring stores.
+# The tree builder puts macros on a tree of their own that chains buffers
+# across the width and reached a 550 ps slew at the outer stores.
 set desc_net [output_of [$block findInst gate_buffer_desc]]
 set store_pins {}
 foreach iterm [$desc_net getITerms] {
@@ -253,7 +249,7 @@ foreach quarter {0 1 2 3} {
 }
 set half_x [list [expr {([lindex $quarter_x 0] + [lindex $quarter_x 1]) / 2}] [expr {([lindex $quarter_x 2] + [lindex $quarter_x 3]) / 2}]]
 # The gate's buffer is the small one that every gate drives, so a strong
-# buffer beside it takes the wire down to the tree's root.
+# buffer beside it takes the 70 um down to the tree's root.
 lassign [[$block findInst gate_buffer_desc] getLocation] drive_x drive_y
 set desc_drive [split_net $desc_net {} $trunk_cell desc_tree_drive [expr {$drive_x / double($dbu) + 2.0}] $gate_row]
 set root_x [expr {([lindex $half_x 0] + [lindex $half_x 1]) / 2}]
