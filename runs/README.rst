@@ -319,3 +319,13 @@ taps aside.
      - 277 (global route)
      - 0 router
      - 
+   * - `top_clock_eco <top_clock_eco.rst>`_
+     - cd0ca4d
+     - top
+     - run P, the descriptor stores' tree on a row between the SRAMs and shortest-path trunk routes, from placement on run J's synthesis, stopped at global route (gates 294.2 to 361.4 ps, SRAMs to 850.7 ps)
+     - -15.4 (global route)
+     - 
+     - -132.9 (global route)
+     - 211 (global route)
+     - not run
+     - 
