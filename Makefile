@@ -61,7 +61,7 @@ PORT_SETTINGS := flow/tgx_port/config.mk
 CTS_TCL := flow/tgx_port/clock.tcl flow/tgx_port/setup.tcl $(addprefix flow/lib/,geometry.tcl pins.tcl scan.tcl)
 TOP_SETTINGS := flow/weta_tgx/config.mk
 VIEW_FILES := $(addprefix $(PORT_VIEWS)/,tgx_port.lef tgx_port_SS.lib tgx_port_TT.lib tgx_port_FF.lib tgx_port_SS.clock)
-TOP_CTS_TCL := $(addprefix flow/weta_tgx/,setup.tcl tree_nets.tcl clock.tcl)
+TOP_CTS_TCL := $(addprefix flow/weta_tgx/,setup.tcl tree_nets.tcl branches.tcl clock.tcl)
 
 $(PORT)/sums/synth.md5: FORCE
 	$(call stage_sum,SYNTHESIS,$(PORT_SETTINGS),$(RTL) constraints/tgx_port.func.sdc)
@@ -105,7 +105,7 @@ $(TOP)/sums/cts.md5: FORCE $(TOP_RESULTS)/3_5_place_dp.odb
 $(TOP)/sums/grt.md5: FORCE $(TOP_RESULTS)/4_cts.odb
 	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix flow/weta_tgx/,route.tcl global_route.tcl))
 $(TOP)/sums/route.md5: FORCE $(TOP_RESULTS)/5_1_grt.odb
-	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc flow/weta_tgx/detail_route.tcl)
+	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(addprefix flow/weta_tgx/,detail_route.tcl setup.tcl branches.tcl clock_eco.tcl) $(VIEW_FILES))
 $(TOP)/sums/final.md5: FORCE $(TOP_RESULTS)/5_route.odb
 	$(call stage_sum,FINISHING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(PORT_RESULTS)/6_final.gds flow/weta_tgx/final_report.tcl)
 $(TOP)/sums/report.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
@@ -267,7 +267,9 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/sums/grt.md5
 	$(TIMED) $(TOP)/times/grt.txt $(ORFS_TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/weta_tgx/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $@
 
-# Detailed routing of the top takes eight threads, pinned like the rest.
+# Detailed routing of the top takes eight threads, pinned like the rest,
+# and ends with the clock ECO in the same session, because the router
+# reroutes only the nets that changed while it still holds the routing.
 # The first route of the top fell to 153 violations in 10 iterations and
 # then stayed between 150 and 245 until it was stopped in its 58th, so the
 # router stops after 20 and what is left stands in the DRC report.

@@ -3,51 +3,7 @@ source $::env(TGX_BLOCK_DIR)/setup.tcl
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Clock buffers and sinks below a net, through the buffers that the tree
-# builder and this script add.
-proc tree_below {net} {
-  set buffers {}
-  set sinks {}
-  set pending [list $net]
-  while {[llength $pending]} {
-    set pending [lassign $pending current]
-    foreach iterm [$current getITerms] {
-      if {[$iterm isOutputSignal]} {
-        continue
-      }
-      set inst [$iterm getInst]
-      set output [$inst findITerm Y]
-      if {[string match BUF* [[$inst getMaster] getName]] && $output ne "NULL" && [$output getNet] ne "NULL"} {
-        lappend buffers $inst
-        lappend pending [$output getNet]
-      } else {
-        lappend sinks $iterm
-      }
-    }
-  }
-  return [list $buffers $sinks]
-}
-
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  error "net [$net getName] has no driver"
-}
-
-proc arrival {iterm} {
-  return [get_property [sta::find_pin [$iterm getName]] arrival_max_rise]
-}
-
-proc mean_arrival {iterms} {
-  set total 0.0
-  foreach iterm $iterms {
-    set total [expr {$total + [arrival $iterm]}]
-  }
-  return [expr {$total / [llength $iterms]}]
-}
+source $::env(TGX_BLOCK_DIR)/branches.tcl
 
 # TEST CONTROLS
 # Case analysis holds scan_en and test_mode constant in both modes, so repair
@@ -110,17 +66,7 @@ estimate_parasitics -placement
 # records it. The slowest branch sets the target, and every other branch
 # gets a chain of identical buffers between its driver and its loads, one
 # buffer at a time until the next would overshoot.
-set views [open [file join $::env(TGX_PORT_VIEWS) tgx_port_SS.clock]]
-set port_insertion {}
-while {[gets $views line] >= 0} {
-  if {[lindex $line 0] eq "core"} {
-    set port_insertion [lindex $line 1]
-  }
-}
-close $views
-if {$port_insertion eq {}} {
-  error "no core insertion in the partition's view"
-}
+set port_insertion [lindex [partition_insertion] 0]
 
 # branch: {root net, loads to pad, sinks, delay after the sinks}. The tree
 # builder puts a partition's clock pin below a buffer of its own. The pin
