@@ -765,6 +765,18 @@ or bends (M6.W.3, M7.W.3), so the rule is an odd multiple. Extraction gives
 these wires the resistance of a minimum-width wire, so the routed delays
 that sign-off reads for the trunk do not improve with the width.
 
+The clock step pads on placement's estimates, which differ from the
+routed arrivals by 40 to 75 ps and not evenly by branch. Detailed routing
+therefore ends with a clock ECO in the router's own session. It extracts
+the routed layout and reads every sink's arrival at SS. The branch whose
+latest sink would be last with no pads at all sets the target, since no
+pad can make it earlier. Every other branch gets pads added or taken off
+at its loads' end, so that its latest sink lands as close before the
+target as a whole pad allows, and then every leaf buffer whose sinks still
+land a pad's delay or more early gets pads of its own in front of it. The
+new pads are legalized with every other cell fixed, and the router routes
+only the nets that changed.
+
 Link clocks go from their north pins straight into their partition, with at
 most 350 ps of insertion and 80 ps of skew inside it.
 

@@ -23,6 +23,14 @@ proc extract {} {
 }
 extract
 
+# The tree builder hangs dummy loads (clkload*) on some nets to balance
+# them. Their outputs drive nothing, so they are neither sinks nor
+# buffers here.
+proc dummy_load {iterm} {
+  set output [[$iterm getInst] findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] eq "NULL"}]
+}
+
 # branch: {region, pads, loads below the pads, sinks, least, greatest delay
 # after the sinks}. A partition's branch is its clock pin, under its pads
 # on its gate buffer's net, and the partition's own tree follows the pin.
@@ -71,7 +79,7 @@ foreach region $regions {
   }
   set sinks {}
   foreach iterm [lindex [tree_below $root] 1] {
-    if {$iterm ne $partition_pin} {
+    if {$iterm ne $partition_pin && ![dummy_load $iterm]} {
       lappend sinks $iterm
     }
   }
@@ -95,7 +103,7 @@ proc branch_leaves {entry} {
     }
     set leaf_sinks {}
     foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
-      if {[$iterm isInputSignal]} {
+      if {[$iterm isInputSignal] && ![dummy_load $iterm]} {
         if {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
           set leaf_sinks {}
           break
