@@ -105,7 +105,7 @@ $(TOP)/sums/cts.md5: FORCE $(TOP_RESULTS)/3_5_place_dp.odb
 $(TOP)/sums/grt.md5: FORCE $(TOP_RESULTS)/4_cts.odb
 	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/4_cts.odb $(TOP_RESULTS)/4_cts.sdc $(addprefix flow/weta_tgx/,route.tcl global_route.tcl))
 $(TOP)/sums/route.md5: FORCE $(TOP_RESULTS)/5_1_grt.odb
-	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(addprefix flow/weta_tgx/,detail_route.tcl setup.tcl branches.tcl clock_eco.tcl) $(VIEW_FILES))
+	$(call stage_sum,ROUTING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_1_grt.odb $(TOP_RESULTS)/5_1_grt.sdc $(addprefix flow/weta_tgx/,detail_route.tcl setup.tcl branches.tcl route.tcl clock_eco.tcl clock_eco_apply.tcl) $(VIEW_FILES))
 $(TOP)/sums/final.md5: FORCE $(TOP_RESULTS)/5_route.odb
 	$(call stage_sum,FINISHING,$(TOP_SETTINGS),$(TOP_RESULTS)/5_route.odb $(TOP_RESULTS)/5_route.sdc $(PORT_RESULTS)/6_final.gds flow/weta_tgx/final_report.tcl)
 $(TOP)/sums/report.md5: FORCE $(TOP_RESULTS)/3_3_place_gp.odb
@@ -267,18 +267,28 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/sums/grt.md5
 	$(TIMED) $(TOP)/times/grt.txt $(ORFS_TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/weta_tgx/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $@
 
-# Detailed routing of the top takes eight threads, pinned like the rest,
-# and ends with the clock ECO in the same session, because the router
-# reroutes only the nets that changed while it still holds the routing.
+# Detailed routing of the top takes eight threads, pinned like the rest.
+# The first route gives the clock ECO its routed arrivals, the ECO puts its
+# pads into the global-routed database, and a second route of that
+# database in a work area of its own gives the layout.
 # The first route of the top fell to 153 violations in 10 iterations and
 # then stayed between 150 and 245 until it was stopped in its 58th, so the
 # router stops after 20 and what is left stands in the DRC report.
 ROUTE_CORES := 8
 ROUTE_ITERATIONS := 20
 
+ORFS_TOP_ROUTE = $(ORFS_TOP_LATE) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
+SECOND_ROUTE := $(TOP)/second
+
 $(TOP_RESULTS)/5_route.odb: $(TOP)/sums/route.md5
-	$(TIMED) $(TOP)/times/route.txt $(ORFS_TOP_LATE) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS) \
-	  do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(TIMED) $(TOP)/times/route.txt $(ORFS_TOP_ROUTE) do-5_2_route
+	mv $(TOP_RESULTS)/5_2_route.odb $(TOP_RESULTS)/5_2_route_first.odb
+	$(TIMED) $(TOP)/times/clock_eco.txt $(ORFS_TOP_ROUTE) run RUN_SCRIPT=$(CURDIR)/flow/weta_tgx/clock_eco.tcl RUN_LOG_NAME_STEM=5_2_clock_eco
+	$(TIMED) $(TOP)/times/clock_eco.txt $(ORFS_TOP_ROUTE) TGX_SECOND_ROUTE=$(SECOND_ROUTE)/results/asap7/weta_tgx/base \
+	  run RUN_SCRIPT=$(CURDIR)/flow/weta_tgx/clock_eco_apply.tcl RUN_LOG_NAME_STEM=5_2_clock_eco_apply
+	$(TIMED) $(TOP)/times/route.txt $(ORFS_TOP_ROUTE) WORK_HOME=$(SECOND_ROUTE) do-5_2_route
+	cp $(SECOND_ROUTE)/results/asap7/weta_tgx/base/5_2_route.odb $(TOP_RESULTS)/5_2_route.odb
+	$(TIMED) $(TOP)/times/route.txt $(ORFS_TOP_ROUTE) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(TOP_RESULTS)/6_final.odb: $(TOP)/sums/final.md5
 	$(TIMED) $(TOP)/times/final.txt $(ORFS_TOP_LATE) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds

@@ -65,8 +65,6 @@ export GLOBAL_ROUTE_ARGS = -congestion_iterations 12 -congestion_report_iter_ste
 # 13,700 buffers into the routed top and its reroute did not finish, so
 # there is none.
 export PRE_DETAIL_ROUTE_TCL = $(TGX_BLOCK_DIR)/detail_route.tcl
-# The clock ECO pads the tree's branches again from the routed arrivals.
-export POST_DETAIL_ROUTE_TCL = $(TGX_BLOCK_DIR)/clock_eco.tcl
 
 # FINISHING
 export ADDITIONAL_GDS = $(TGX_PORT_GDS)
