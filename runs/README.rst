@@ -329,3 +329,13 @@ taps aside.
      - 211 (global route)
      - not run
      - 
+   * - `top_clock_eco <top_clock_eco.rst>`_
+     - df67058
+     - top
+     - run Q, run J's global route, detailed route and the clock ECO rerouted in the router's session; sign-off FAIL on routing (10,000 spacing errors), DRC and LVS (7 wires missing from the GDS)
+     - -118.6
+     - -2,980
+     - -71.7 (FF), -30.1 (SS)
+     - 277 (global route)
+     - 0 router, 10,000 sign-off
+     - 

@@ -58,3 +58,71 @@ the stores' clock slew at the clock step went from 110 to 190 ps. The
 descriptor branch got 39 ps slower, and since it sets the padding target
 every other branch got one pad more. The gates spread wider, not less.
 Both changes were taken out (``93a32de``).
+
+Routed clock ECO
+----------------
+
+Since the clock step's estimates miss the routed arrivals by a different
+amount on each branch, the tree is padded again from the extracted routed
+layout. The ECO reads every sink's arrival at SS and takes each branch's
+pads as they stand. The branch whose latest sink would come last with all
+its pads taken off sets the target, because no pad can make it earlier.
+Every other branch gets as many pads (``BUFx4``, 27.3 ps each, the mean
+of the clock step's 98 pads) as keep its latest sink at or before the
+target, and every leaf buffer whose sinks still land a pad's delay early
+gets pads of its own in front of it. On run J's routed layout the target
+is descriptor store 2 at 679.8 ps (late arrival), and the ECO adds 552
+pads, 466 of them at leaf buffers, and takes none off.
+
+::
+
+    Pad step 27.3 ps, mean of 98 pads
+    Target 679.8 ps, latest sink without pads
+    Branch ungated_column2  1121 sinks, 562.2 to 603.1 ps, 5 pads, +2, 120 of 122 leaves padded
+    Branch ungated_column3  1513 sinks, 608.7 to 644.3 ps, 4 pads, +1, 156 of 167 leaves padded
+    Branch desc                8 sinks, 605.4 to 679.8 ps, 0 pads, +0, 3 of 4 leaves padded
+    Branch u_port2             1 sinks, 588.9 to 616.4 ps, 5 pads, +2, 0 of 0 leaves padded
+    Clock ECO: 552 pads to add, 466 of them at leaves, 0 to remove
+
+The tree builder hangs dummy loads (``clkload*``, outputs unconnected) on
+some nets to balance them. The first version of the ECO counted them as
+sinks and, since they are buffers and inverters, took every leaf net that
+carried one for an inner net, so it padded 251 leaves instead of 466.
+
+Run Q: the reroute in the router's session
+------------------------------------------
+
+The detailed router, started on a routed database in a session of its own,
+routed every net again over the old wires (3.3 million violations at half
+of its first pass, stopped). Run Q (``df67058``, run J's global route)
+therefore ran the ECO at the end of detailed routing, in the router's own
+session, where a second ``detailed_route`` routes only the changed nets
+(0 violations after four passes, 17 minutes at eight threads). The clock
+came out as intended, the arrivals of the ECO's own session at SS:
+
+::
+
+    worst slack max -118.61
+    worst slack min -71.36
+    Core sinks 575.7 to 683.2 ps after the ECO     (before: 499.5 to 679.8)
+
+(both ranges still include the dummy loads). The layout did not. Sign-off
+of run Q failed on routing, DRC and LVS:
+
+::
+
+    FAIL  routing      5 of 24 items passed
+        fail rules/Corner_Spacing/M3: 6484 ... and 6481 more
+    FAIL  drc          2 of 9 items passed
+        fail rule/V1.M2.EN.2: 34265 of 'enclosure of V1 by M2 on one side : 5nm' ...
+    FAIL  lvs          6 of 7 items passed
+        fail gds/wires: 7 wires, vias or pins of the database are missing from the GDS
+
+Run J's layout has none of these, so the second ``detailed_route`` of the
+session damaged wires it did not report. Hold improved (-30.1, -34.1 and
+-71.7 ps at SS, TT and FF against -31.6, -63.7 and -94.5 ps) and setup
+fell to -118.6 ps (82 endpoints), on a path inside the tag pool whose
+launching leaf got a pad and whose capturing leaf did not. Run Q is
+dropped. The ECO now writes its pads to a list, which goes into the
+global-routed database, and a second detailed route of that database in a
+work area of its own gives the layout (``ca2bdb0``).
