@@ -1,31 +1,26 @@
-source $::env(TGX_BLOCK_DIR)/setup.tcl
-source $::env(TGX_BLOCK_DIR)/branches.tcl
-
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_2_route_first.odb 5_1_grt.sdc
+source $::env(TGX_BLOCK_DIR)/setup.tcl
+source $::env(TGX_BLOCK_DIR)/branches.tcl
 set block [ord::get_db_block]
 
 # ROUTED ARRIVALS
 # The clock step pads each branch on placement's estimate, which ran 38 to
 # 74 ps off the routed arrivals, and unevenly by branch. Here every branch
 # is padded again from the arrivals on the extracted first route, and the
-# pads go into the global-routed database for a second detailed route. A
-# router run on a routed database in a session of its own routes every
-# net again over the old wires, and in the session that routed it the
-# router left thousands of spacing and area errors round the new pads
-# (run Q).
+# pads go into the global-routed database for a second detailed route. The
+# router, run again on a routed database, either routed every net anew
+# over the old wires or, in the session that routed it, left thousands of
+# spacing and via enclosure errors (run Q).
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
-proc extract {} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  set spef [file join $::env(RESULTS_DIR) clock_eco.spef]
-  write_spef $spef
-  read_spef $spef
-  file delete $spef
-  report_worst_slack -max
-  report_worst_slack -min
-}
-extract
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+set spef [file join $::env(RESULTS_DIR) clock_eco.spef]
+write_spef $spef
+read_spef $spef
+file delete $spef
+report_worst_slack -max
+report_worst_slack -min
 
 # The tree builder hangs dummy loads (clkload*) on some nets to balance
 # them. Their outputs drive nothing, so they are neither sinks nor
