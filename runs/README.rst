@@ -339,3 +339,13 @@ taps aside.
      - 277 (global route)
      - 0 router, 10,000 sign-off
      - 
+   * - `top_clock_eco <top_clock_eco.rst>`_
+     - ca2bdb0
+     - top
+     - run R, run J's global route, first route, clock ECO pads from its extraction, second route, whole sign-off run recorded (SIGNOFF OPEN on slack and electrical; core skew within 100 ps at every corner)
+     - -120.4
+     - -2,153
+     - -53.3 (FF), -24.3 (SS)
+     - 277 (global route)
+     - 0 router, 0 deck
+     - 6,422

@@ -126,3 +126,84 @@ launching leaf got a pad and whose capturing leaf did not. Run Q is
 dropped. The ECO now writes its pads to a list, which goes into the
 global-routed database, and a second detailed route of that database in a
 work area of its own gives the layout (``ca2bdb0``).
+
+Run R: the pads in a second route
+---------------------------------
+
+Run R (``ca2bdb0``) starts from run J's global route. Its first detailed
+route is run J's (the router repeats exactly at eight threads), the ECO
+takes its pad list from that route's extraction (552 pads, 466 at leaf
+buffers), the pads go into the global-routed database with the other cells
+fixed, and a second detailed route in its own work area gives the layout
+(0 violations after five passes, 40 minutes at eight threads). Its whole
+sign-off run was recorded (``--record``, figures in ``runs/signoff.csv``):
+
+::
+
+    SIGNOFF OPEN weta_tgx (not signed off): 27 passed; open: slack, electrical
+        fail setup/func/SS: -0.12043 ns, u_ctx.access_port[0]$_DFFE_PP_/QN to
+             u_ctx_ram.u_macro/wd_in[33]; 76 of 19792 endpoints miss, by 2.153 ns in all
+        fail hold/func/FF: -0.053265 ns, u_regs.staging[32]$_SDFFE_PP0P_/QN to
+             u_desc_ram2.u_macro/wd_in[32]; 363 of 19763 endpoints miss, by 5.542 ns in all
+
+    trunk report, func SS
+      gate input spread 31.7 ps (budget 20), output spread 34.7 ps (limit 30)
+      ungated      5511    589.1    620.3    638.6     49.5      over 600
+      desc            8    608.9    624.9    637.5     28.6      over 600
+      core        43641    589.1    615.1    638.6     49.5      over 600, skew within 100
+
+Routing, DRC and LVS pass again. The core skew is within 100 ps at every
+corner for the first time, and hold at every corner is better than run
+J's. Setup loses 17 ps on the same path as run J, from the context store's
+access register to its write data; how the pads moved its two clocks was
+not traced. The insertion stays where the descriptor stores set it,
+because the ECO only adds delay. The gate outputs are not padded, since one
+pad in front of a gate took 34.8 ps in a trial on run J's layout, as much
+as the whole spread, and they still miss at SS.
+
+.. image:: weta_tgx_clock_eco.png
+   :width: 600
+
+.. list-table:: Run J and run R, routed, SS unless named
+   :header-rows: 1
+
+   * - Figure
+     - Run J
+     - Run R
+   * - Setup WNS, endpoints, TNS (sign-off)
+     - -103.0 ps, 89, -2.97 ns
+     - -120.4 ps, 76, -2.15 ns
+   * - Hold at SS, TT, FF (sign-off)
+     - -31.6, -63.7, -94.5 ps
+     - -24.3, -20.1, -53.3 ps
+   * - Hold endpoints at SS, TT, FF
+     - 43, 292, 609
+     - 3, 30, 363
+   * - Slew and load, pins over at SS
+     - 1,700 and 11
+     - 1,750 and 9
+   * - Trunk report: core skew at SS, TT, FF (limit 100 ps)
+     - 137.7, 133.6, 134.0 ps
+     - 49.5, 65.3, 77.5 ps
+   * - Trunk report: insertion at SS (limit 600 ps)
+     - 637.9 ps
+     - 638.6 ps
+   * - Trunk report: gate output spread at SS, TT, FF (limit 30 ps)
+     - 33.5, 28.0, 25.1 ps
+     - 34.7, 29.1, 26.2 ps
+   * - Flat timing: setup at SS, hold at SS and FF
+     - -103.0, -31.6, -94.5 ps
+     - -120.4, -29.3, -53.3 ps
+   * - Static drop on VDD at the top, summed
+     - 1.37%, 1.40%
+     - 1.40%, 1.43%
+   * - Cell area
+     - 6,365.5 um2
+     - 6,421.9 um2
+
+Not run on run R: a clean rebuild by ``make signoff``. Its stages up to
+global route are run J's, built before the clock step's procedures moved
+to ``branches.tcl`` without a change of function, so a clean build runs
+them again. The ECO's pad list from ``bbe50ca``, whose script differs from
+``ca2bdb0`` only in the order of its setup lines, was compared with run
+R's and is the same.
