@@ -965,3 +965,8 @@ padding step balances each column as a branch of its own (run J). Routed,
 the ungated top spans 504.0 to 604.7 ps at SS, with the column around the
 tag pool and the context store the latest, and the core skew is 137.7 ps.
 The descriptor stores 2 and 3 (up to 637.9 ps) now set the insertion.
+
+With the routed clock ECO (run R) every other branch and leaf is padded up
+to the descriptor stores, so the core skew is 49.5 ps at SS, 65.3 ps at TT
+and 77.5 ps at FF, within the limit at every corner. The insertion stays
+at 638.6 ps at SS, and the gate outputs still spread 34.7 ps at SS.

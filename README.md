@@ -102,7 +102,8 @@ judges it:
   brought the gate outputs within 24.5 ps and every gated group within
   600 ps, and a fifth, with the ungated top in eight column trees on the
   trunk (run J), brought insertion to 637.9 ps and skew to 137.7 ps at SS,
-  with the gate outputs at 33.5 ps (below).
+  with the gate outputs at 33.5 ps, and the routed clock ECO (run R)
+  brought the skew within 100 ps at every corner (below).
 - Top electrical: 2,237 pins slew over 320 ps at SS and 24 pins carry more
   than 46.08 fF, on routed wires longer than estimated; repair on
   global-route parasitics made no progress in 5 minutes on 51,000 nets.
@@ -142,7 +143,7 @@ judges it:
 
 ## After release 1.0
 
-The main branch has moved on from the release by one RTL step and three
+The main branch has moved on from the release by one RTL step and four
 changes of the core clock, none yet rebuilt by `make signoff` from a clean
 checkout. Commit `593cd32` registers the register answers once per half of
 the row and picks the mismatch log's record with a one-hot select, the two
@@ -157,39 +158,48 @@ splits the ungated top's clock into eight column trees, each hung on the
 trunk's quarter buffer above it through a head buffer of its own, and sets
 the library's slew limit on the whole top in its constraints, so that
 repair sees the partitions' pins
-([ungated top in column trees](runs/top_ungated_columns.rst)). The
-partition signs off again at `40af13e` (SIGNOFF PASS), whose bench reads
-back all eight descriptor stores. The top's figures, `runs/signoff.csv` and
-`signoff/pending` come from run J, whose top was built from synthesis to
-GDS at `acda405` on the release build's partition layout and signed off in
-one whole run:
+([ungated top in column trees](runs/top_ungated_columns.rst)). Since
+`ca2bdb0` the top is routed twice: a clock ECO reads every clock sink's
+arrival on the extracted first route, pads each branch and each leaf
+buffer up to the latest sink that no pad can move, puts the pads into the
+global-routed database and routes it again
+([routed clock ECO](runs/top_clock_eco.rst)). The partition signs off
+again at `40af13e` (SIGNOFF PASS), whose bench reads back all eight
+descriptor stores. The top's figures, `runs/signoff.csv` and
+`signoff/pending` come from run R, whose top takes run J's global route
+(built from synthesis at `acda405` on the release build's partition
+layout), is routed with the clock ECO at `ca2bdb0` and was signed off in
+one whole run (SIGNOFF OPEN on slack and electrical):
 
-| Figure | Release 1.0 | Run H (`6c41e40`) | Run J (`acda405`) |
-|---|---|---|---|
-| Setup at SS, endpoints | -141.8 ps, 67 | -124.0 ps, 104 | -103.0 ps, 89 |
-| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -103.2, -83.8, -73.9 ps | -31.6, -63.7, -94.5 ps |
-| Slew and load, pins over at SS | 2,237 and 24 | 1,774 and 28 | 1,700 and 11 |
-| Clock pin slew at TT (limit 60 ps) | 150.1 ps | 261.8 ps | 34.5 ps |
-| Skew at the port registers (limit 62.5 ps) | within | 91.2 ps | 6.7 ps |
-| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.47%, 1.50% | 1.37%, 1.40% |
-| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 24.5 ps | 33.5 ps |
-| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 713.3, 214.5 ps | 637.9, 137.7 ps |
-| Trunk report: skew at TT, FF | 240.3, 245.8 ps | 170.0, 144.8 ps | 133.6, 134.0 ps |
-| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -195.0 and -79.6 ps | -103.0 and -94.5 ps |
+| Figure | Release 1.0 | Run H (`6c41e40`) | Run J (`acda405`) | Run R (`ca2bdb0`) |
+|---|---|---|---|---|
+| Setup at SS, endpoints | -141.8 ps, 67 | -124.0 ps, 104 | -103.0 ps, 89 | -120.4 ps, 76 |
+| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -103.2, -83.8, -73.9 ps | -31.6, -63.7, -94.5 ps | -24.3, -20.1, -53.3 ps |
+| Slew and load, pins over at SS | 2,237 and 24 | 1,774 and 28 | 1,700 and 11 | 1,750 and 9 |
+| Clock pin slew at TT (limit 60 ps) | 150.1 ps | 261.8 ps | 34.5 ps | within (clocks group passes) |
+| Skew at the port registers (limit 62.5 ps) | within | 91.2 ps | 6.7 ps | within (clocks group passes) |
+| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.47%, 1.50% | 1.37%, 1.40% | 1.40%, 1.43% |
+| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 24.5 ps | 33.5 ps | 34.7 ps (29.1 at TT, 26.2 at FF) |
+| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 713.3, 214.5 ps | 637.9, 137.7 ps | 638.6, 49.5 ps |
+| Trunk report: skew at TT, FF | 240.3, 245.8 ps | 170.0, 144.8 ps | 133.6, 134.0 ps | 65.3, 77.5 ps |
+| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -195.0 and -79.6 ps | -103.0 and -94.5 ps | -120.4 and -53.3 ps |
 
-In run J the clocks group of sign-off passes (clock pin slew and the port
-registers' skew), and its verdict is SIGNOFF FAIL only because the pending
-row for that group, left from run H, had to go. Checked again without that
-row (`--only clocks`), the group passes, so the run stands OPEN on slack and
-electrical. The ungated top now spans 100.8 ps at SS instead
-of 171.7 ps. The latest sinks are descriptor stores 2 and 3, whose quarter
-net was routed 40 um round the crowded band above the stores, and the
-gates of the quarter west of the centre land about 25 ps after the rest,
-so the gate outputs spread 33.5 ps. Setup now fails on data paths through
-long routed wires at the centre rather than on skew. Hold repair on
+In run R the core skew is within its 100 ps limit at every corner, and
+routing, DRC and LVS pass. The ECO pads every branch up to the latest
+sink that no pad can move, descriptor stores 2 and 3, whose quarter net
+is routed 40 um round the crowded band above the stores, so the insertion
+stays at 638.6 ps at SS. The gates of the quarter west of the centre land
+about 30 ps after the rest, so the gate outputs spread 34.7 ps at SS.
+Setup lost 17 ps on run J's worst path, a data path through a long routed
+wire at the centre, and 1,750 pins still slew over the limit. In run J
+the clocks group of sign-off first passed (clock pin slew and the port
+registers' skew). Hold repair on
 global-route parasitics (run F), padding the tree at global route (run G),
-moving the column drivers to the gate row (run K) and the default wire
-rule on the stores' quarter nets (run L) were tried and dropped.
+moving the column drivers to the gate row (run K), the default wire
+rule on the stores' quarter nets (run L), the descriptor stores' tree on a
+row between the SRAMs (run P) and the clock ECO rerouted in the router's
+own session (run Q, which broke routing, DRC and LVS) were tried and
+dropped.
 
 ## Using it
 
@@ -201,7 +211,7 @@ SIGNOFF PASS.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the test command, 8 to 12 minutes from a clean checkout on 15 cores): `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run signoff/NAME.toml --early` at both levels |
-| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (about three hours; outside CI) |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (about three hours at release 1.0, before the top was routed twice; outside CI) |
 | `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top builds the partition and its views first) |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
