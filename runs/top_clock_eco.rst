@@ -155,8 +155,11 @@ sign-off run was recorded (``--record``, figures in ``runs/signoff.csv``):
 Routing, DRC and LVS pass again. The core skew is within 100 ps at every
 corner for the first time, and hold at every corner is better than run
 J's. Setup loses 17 ps on the same path as run J, from the context store's
-access register to its write data; how the pads moved its two clocks was
-not traced. The insertion stays where the descriptor stores set it,
+access register to its write data. The ECO put a pad in front of the
+register's leaf buffer and none in front of the store's, which was among
+the latest, so the launch clock moved 46.9 ps (624.6 to 671.5 ps) and the
+capture clock 21.2 ps (1,803.8 to 1,825.0 ps): the path had lived on
+useful skew that the balancing took away. The insertion stays where the descriptor stores set it,
 because the ECO only adds delay. The gate outputs are not padded, since one
 pad in front of a gate took 34.8 ps in a trial on run J's layout, as much
 as the whole spread, and they still miss at SS.
