@@ -206,7 +206,8 @@ as the whole spread, and they still miss at SS.
 
 Not run on run R: a clean rebuild by ``make signoff``. Its stages up to
 global route are run J's, built before the clock step's procedures moved
-to ``branches.tcl`` without a change of function, so a clean build runs
-them again. The ECO's pad list from ``bbe50ca``, whose script differs from
-``ca2bdb0`` only in the order of its setup lines, was compared with run
-R's and is the same.
+to ``branches.tcl``. The clock step of ``b408070`` and later, run again on
+run J's placement, writes a database identical byte for byte to run J's,
+and the ECO's pad list from the same commits is identical to run R's, so
+the flow at the head gives run R's layout from run J's placement. The
+synthesis and placement of the head were not run again.

@@ -23,6 +23,17 @@ proc tree_below {net} {
   return [list $buffers $sinks]
 }
 
+# The loads of a net, one of them left out.
+proc loads_of {net except} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal] && $iterm ne $except} {
+      lappend loads $iterm
+    }
+  }
+  return $loads
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {

@@ -90,12 +90,7 @@ foreach region [concat $ungated_columns {desc log port0 port1 port2 port3 port4 
       }
     }
   }
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal] && $iterm ne $partition_pin} {
-      lappend loads $iterm
-    }
-  }
+  set loads [loads_of $root $partition_pin]
   set sinks {}
   foreach iterm [lindex [tree_below $root] 1] {
     if {$iterm ne $partition_pin} {

@@ -70,12 +70,7 @@ foreach region $regions {
     }
     dict set branches u_$region [concat $region [pad_chain [list $head]] [list [list $partition_pin] $port_least $port_greatest]]
   }
-  set loads {}
-  foreach iterm [$root getITerms] {
-    if {![$iterm isOutputSignal] && $iterm ne $head} {
-      lappend loads $iterm
-    }
-  }
+  set loads [loads_of $root $head]
   set sinks {}
   foreach iterm [lindex [tree_below $root] 1] {
     if {$iterm ne $partition_pin && ![dummy_load $iterm]} {
