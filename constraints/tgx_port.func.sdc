@@ -27,7 +27,7 @@ set link_edge [at_mean_arrival link]
 # CORE INTERFACE
 # Every boundary port is a flop pin, so 850 ps of the cycle is left to the
 # top for its register, repeaters and the wire across the clock channel.
-set core_inputs [get_ports {core_rst_n ctl_run ctl_start ctl_link_reset_needed time_now* desc_ack desc_data* tag_grant tag_grant_tag* tag_free_ack ctx_ack ctx_owned ctx_data* log_ack reg_req reg_write reg_addr* reg_wdata*}]
+set core_inputs [get_ports {core_rst_n ctl_run ctl_start ctl_link_reset_needed time_now* desc_ack desc_data* tag_grant tag_grant_tag* tag_cancel tag_free_ack ctx_ack ctx_owned ctx_data* log_ack reg_req reg_write reg_addr* reg_wdata*}]
 set core_outputs [get_ports {desc_req desc_index* tag_req tag_ctx* tag_free tag_free_tag* ctx_req ctx_tag* log_req log_record* reg_ack reg_rdata* ctl_quiescent ctl_done ctl_tags_held* ctl_error ctl_mismatch}]
 set_input_delay {*}$core_edge -max 850 $core_inputs
 set_input_delay {*}$core_edge -min 0 $core_inputs

@@ -19,12 +19,13 @@ module tgx_ctx (
   output logic [7:0][127:0] ctx_data,
   output logic [7:0]        tag_grant,
   output logic [7:0][7:0]   tag_grant_tag,
+  output logic [7:0]        tag_cancel,
 
   // TAG POOL
   input  logic              ffs_valid,
   input  logic [7:0]        ffs_tag,
   input  logic [7:0]        may_allocate,
-  input  logic [7:0]        alloc_cancel,     // the port is flushing after a link reset
+  input  logic [7:0]        alloc_cancel,     // the port is stopping, or flushing after a link reset
   output logic              alloc_take,
   output logic [2:0]        alloc_port,
   output logic [7:0]        check_tag,
@@ -86,6 +87,7 @@ module tgx_ctx (
   logic [7:0][84:0] alloc_context;
   logic [7:0]       lookup_return;
   logic [7:0]       grant_return;
+  logic [7:0]       cancel_return;
   logic             read_owned;
   logic [7:0]       read_tag;
   logic [116:0]     read_data_west;   // ports 0 to 3
@@ -101,6 +103,7 @@ module tgx_ctx (
     logic [116:0] data;
     logic         grant;
     logic [7:0]   grant_tag;
+    logic         cancel;
 
     always_ff @(posedge clk) begin
       if (core_reset) begin
@@ -125,10 +128,12 @@ module tgx_ctx (
         ack <= 1'b0;
         owned <= 1'b0;
         grant <= 1'b0;
+        cancel <= 1'b0;
       end else begin
         ack <= lookup_return[port];
         owned <= lookup_return[port] & read_owned;
         grant <= grant_return[port];
+        cancel <= cancel_return[port];
       end
     end
 
@@ -147,6 +152,7 @@ module tgx_ctx (
     assign ctx_data[port] = {data[116:85], 11'b0, data[84:0]};
     assign tag_grant[port] = grant;
     assign tag_grant_tag[port] = grant_tag;
+    assign tag_cancel[port] = cancel;
   end
 
   // ARBITRATION
@@ -164,8 +170,6 @@ module tgx_ctx (
   logic [7:0] lookup_grant;
   logic [7:0] alloc_grant;
   logic [7:0] cancel_request;
-  logic       take_cancel;
-  logic [7:0] cancel_grant;
   logic [7:0] selected_tag;
 
   assign lookup_request = lookup_capture | lookup_pending;
@@ -179,12 +183,10 @@ module tgx_ctx (
   assign alloc_grant = alloc_take ? pick_round_robin(alloc_request, alloc_above_last) : 8'h00;
   assign alloc_port = encode(alloc_grant);
 
-  // A port flushing after a link reset may still wait for an allocation that its limit or an
-  // empty pool would hold forever. It is answered in a free arbiter cycle with a grant that
-  // takes no tag, which the port drops like every other result of its flush.
+  // A stopping or flushing port may still wait for an allocation that its limit or an empty
+  // pool would hold forever. The request is withdrawn at once and answered on the port's own
+  // cancel line, which needs no store cycle, so a busy store cannot delay a stop.
   assign cancel_request = alloc_waiting & alloc_cancel;
-  assign take_cancel = cancel_request != 8'h00 && !alloc_take && !take_lookup;
-  assign cancel_grant = take_cancel ? cancel_request & (~cancel_request + 8'h01) : 8'h00;
 
   always_comb begin
     selected_tag = '0;
@@ -202,7 +204,7 @@ module tgx_ctx (
       alloc_turn <= 1'b0;
     end else begin
       lookup_pending <= lookup_request & ~lookup_grant;
-      alloc_pending <= alloc_waiting & ~alloc_grant & ~cancel_grant;
+      alloc_pending <= alloc_waiting & ~alloc_grant & ~cancel_request;
       if (take_lookup)
         lookup_above_last <= ~({lookup_grant[6:0], 1'b0} - 8'h01);
       if (alloc_take)
@@ -223,7 +225,7 @@ module tgx_ctx (
       ram_enable <= 1'b0;
       ram_write <= 1'b0;
     end else begin
-      access_valid <= alloc_take | take_lookup | take_cancel;
+      access_valid <= alloc_take | take_lookup;
       ram_enable <= alloc_take | take_lookup;
       ram_write <= alloc_take;
     end
@@ -238,9 +240,6 @@ module tgx_ctx (
       ram_address <= selected_tag;
       access_alloc <= 1'b0;
       access_port <= encode(lookup_grant);
-    end else if (take_cancel) begin
-      access_alloc <= 1'b1;
-      access_port <= encode(cancel_grant);
     end
   end
 
@@ -284,7 +283,9 @@ module tgx_ctx (
     if (core_reset) begin
       lookup_return <= '0;
       grant_return <= '0;
+      cancel_return <= '0;
     end else begin
+      cancel_return <= cancel_request;
       for (int p = 0; p < 8; p++) begin
         lookup_return[p] <= sram_valid && !sram_alloc && sram_port == 3'(p);
         grant_return[p] <= sram_valid && sram_alloc && sram_port == 3'(p);
@@ -316,10 +317,10 @@ module tgx_ctx (
 
   // GATE HOLD
   always_comb begin
-    port_hold = lookup_capture | lookup_pending | alloc_capture | alloc_pending | ctx_ack | tag_grant;
+    port_hold = lookup_capture | lookup_pending | alloc_capture | alloc_pending | ctx_ack | tag_grant | tag_cancel;
     port_hold[access_port] = port_hold[access_port] | access_valid;
     port_hold[sram_port] = port_hold[sram_port] | sram_valid;
-    port_hold = port_hold | lookup_return | grant_return;
+    port_hold = port_hold | lookup_return | grant_return | cancel_return;
   end
 
   // ASSERTIONS
@@ -334,7 +335,7 @@ module tgx_ctx (
       checked_written <= '0;
       checked_granted <= 1'b0;
     end else begin
-      checked_outstanding <= (checked_outstanding | alloc_capture) & ~tag_grant;
+      checked_outstanding <= (checked_outstanding | alloc_capture) & ~tag_grant & ~tag_cancel;
       checked_granted <= alloc_take;
       checked_granted_tag <= ffs_tag;
       if (alloc_take)
@@ -359,6 +360,8 @@ module tgx_ctx (
     if (!core_reset && checks_armed) begin
       a_one_request: assert ((alloc_capture & checked_outstanding) == 8'h00);
       a_one_grant: assert ((tag_grant & ~checked_outstanding) == 8'h00);
+      a_one_cancel: assert ((tag_cancel & ~checked_outstanding) == 8'h00);
+      a_grant_or_cancel: assert ((tag_grant & tag_cancel) == 8'h00);
       a_grant_writes: assert (checked_granted == (ram_enable & ram_write));
       a_grant_tag: assert (!checked_granted || ram_address == checked_granted_tag);
       a_lookup_after_write: assert (!(ram_enable & !ram_write & check_allocated) || checked_written[ram_address]);

@@ -28,6 +28,7 @@ module tgx_desc_engine
   output context_t     tag_ctx,
   input  logic         tag_grant,
   input  logic [7:0]   tag_grant_tag,
+  input  logic         tag_cancel,       // the top has withdrawn the waiting request
   output logic         tag_pending,
   input  logic         tag_released,     // the checker has queued one free
   output logic [8:0]   tags_held,
@@ -79,14 +80,15 @@ module tgx_desc_engine
   assign program_end = program_index == program_last;
 
   // The pending flags rise with their request, so a response that arrives
-  // during a flush is still waited for and then dropped.
+  // during a flush is still waited for and then dropped. A stop or a flush
+  // withdraws a waiting tag request, and the top answers it with a cancel.
   always_ff @(posedge clk) begin
     if (reset) begin
       tag_req <= 1'b0;
       tag_pending <= 1'b0;
     end else begin
       tag_req <= request_next;
-      tag_pending <= (tag_pending & ~tag_grant) | request_next;
+      tag_pending <= (tag_pending & ~tag_grant & ~tag_cancel) | request_next;
     end
   end
 

@@ -220,8 +220,11 @@ module tgx_gate_ctrl (
     end
 
     // GATE TERMS
+    // A link side that is not idle holds beats for the core side whether or not the port runs,
+    // so it keeps the gate open until they are taken and checked.
     assign port_open[port] = reset_hold
-                           || (running && !(quiescent && idle_sync))
+                           || !idle_sync
+                           || (running && !quiescent)
                            || link_reset_seen
                            || phase != NORMAL
                            || guard_active
@@ -241,7 +244,7 @@ module tgx_gate_ctrl (
     assign mismatch_set[port] = mismatch;
     assign done_set[port] = done_pulse;
     assign alloc_block[port] = phase == RETURN;
-    assign alloc_cancel[port] = phase == FLUSH;
+    assign alloc_cancel[port] = phase == FLUSH || stopping;
     assign return_request[port] = phase == RETURN;
   end
 

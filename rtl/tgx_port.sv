@@ -2,7 +2,7 @@
 module tgx_port
   import tgx_pkg::*;
 #(
-  parameter int HOLD_DEPTH = 23
+  parameter int HOLD_DEPTH = 16
 ) (
   input  logic         clk_core,
   input  logic         clk_link,
@@ -38,6 +38,7 @@ module tgx_port
   output logic [127:0] tag_ctx,
   input  logic         tag_grant,
   input  logic [7:0]   tag_grant_tag,
+  input  logic         tag_cancel,
   output logic         tag_free,
   output logic [7:0]   tag_free_tag,
   input  logic         tag_free_ack,
@@ -83,6 +84,7 @@ module tgx_port
   descriptor_t  desc_data_captured;
   logic         tag_grant_captured;
   logic [7:0]   tag_grant_tag_captured;
+  logic         tag_cancel_captured;
   logic         tag_free_ack_captured;
   logic         ctx_ack_captured;
   logic         ctx_owned_captured;
@@ -171,6 +173,7 @@ module tgx_port
     if (core_reset) begin
       desc_ack_captured <= 1'b0;
       tag_grant_captured <= 1'b0;
+      tag_cancel_captured <= 1'b0;
       tag_free_ack_captured <= 1'b0;
       ctx_ack_captured <= 1'b0;
       log_ack_captured <= 1'b0;
@@ -180,6 +183,7 @@ module tgx_port
     end else begin
       desc_ack_captured <= desc_ack;
       tag_grant_captured <= tag_grant;
+      tag_cancel_captured <= tag_cancel;
       tag_free_ack_captured <= tag_free_ack;
       ctx_ack_captured <= ctx_ack;
       log_ack_captured <= log_ack;
@@ -245,6 +249,7 @@ module tgx_port
     .tag_ctx         (tag_context),
     .tag_grant       (tag_grant_captured),
     .tag_grant_tag   (tag_grant_tag_captured),
+    .tag_cancel      (tag_cancel_captured),
     .tag_pending     (tag_pending),
     .tag_released    (tag_released),
     .tags_held       (ctl_tags_held),

@@ -147,6 +147,7 @@ module weta_tgx (
   logic [7:0][127:0] tag_ctx;
   logic [7:0]        tag_grant;
   logic [7:0][7:0]   tag_grant_tag;
+  logic [7:0]        tag_cancel;
   logic [7:0]        tag_free;
   logic [7:0][7:0]   tag_free_tag;
   logic [7:0]        tag_free_ack;
@@ -302,6 +303,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[0]),
     .tag_grant     (tag_grant[0]),
     .tag_grant_tag (tag_grant_tag[0]),
+    .tag_cancel    (tag_cancel[0]),
     .tag_free      (tag_free[0]),
     .tag_free_tag  (tag_free_tag[0]),
     .tag_free_ack  (tag_free_ack[0]),
@@ -366,6 +368,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[1]),
     .tag_grant     (tag_grant[1]),
     .tag_grant_tag (tag_grant_tag[1]),
+    .tag_cancel    (tag_cancel[1]),
     .tag_free      (tag_free[1]),
     .tag_free_tag  (tag_free_tag[1]),
     .tag_free_ack  (tag_free_ack[1]),
@@ -430,6 +433,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[2]),
     .tag_grant     (tag_grant[2]),
     .tag_grant_tag (tag_grant_tag[2]),
+    .tag_cancel    (tag_cancel[2]),
     .tag_free      (tag_free[2]),
     .tag_free_tag  (tag_free_tag[2]),
     .tag_free_ack  (tag_free_ack[2]),
@@ -494,6 +498,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[3]),
     .tag_grant     (tag_grant[3]),
     .tag_grant_tag (tag_grant_tag[3]),
+    .tag_cancel    (tag_cancel[3]),
     .tag_free      (tag_free[3]),
     .tag_free_tag  (tag_free_tag[3]),
     .tag_free_ack  (tag_free_ack[3]),
@@ -558,6 +563,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[4]),
     .tag_grant     (tag_grant[4]),
     .tag_grant_tag (tag_grant_tag[4]),
+    .tag_cancel    (tag_cancel[4]),
     .tag_free      (tag_free[4]),
     .tag_free_tag  (tag_free_tag[4]),
     .tag_free_ack  (tag_free_ack[4]),
@@ -622,6 +628,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[5]),
     .tag_grant     (tag_grant[5]),
     .tag_grant_tag (tag_grant_tag[5]),
+    .tag_cancel    (tag_cancel[5]),
     .tag_free      (tag_free[5]),
     .tag_free_tag  (tag_free_tag[5]),
     .tag_free_ack  (tag_free_ack[5]),
@@ -686,6 +693,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[6]),
     .tag_grant     (tag_grant[6]),
     .tag_grant_tag (tag_grant_tag[6]),
+    .tag_cancel    (tag_cancel[6]),
     .tag_free      (tag_free[6]),
     .tag_free_tag  (tag_free_tag[6]),
     .tag_free_ack  (tag_free_ack[6]),
@@ -750,6 +758,7 @@ module weta_tgx (
     .tag_ctx       (tag_ctx[7]),
     .tag_grant     (tag_grant[7]),
     .tag_grant_tag (tag_grant_tag[7]),
+    .tag_cancel    (tag_cancel[7]),
     .tag_free      (tag_free[7]),
     .tag_free_tag  (tag_free_tag[7]),
     .tag_free_ack  (tag_free_ack[7]),
@@ -1088,6 +1097,7 @@ module weta_tgx (
     .ctx_data        (ctx_data),
     .tag_grant       (tag_grant),
     .tag_grant_tag   (tag_grant_tag),
+    .tag_cancel      (tag_cancel),
     .ffs_valid       (ffs_valid),
     .ffs_tag         (ffs_tag),
     .may_allocate    (may_allocate),
