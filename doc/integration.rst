@@ -235,11 +235,63 @@ The views do not model:
   simulation and flat timing of the whole block need them.
 - Variation beyond a flat 5% derate on every cell and wire.
 
-The SDC of both modes calls ``mean_clock_arrival``, a procedure of the
-sign-off command that returns a clock's mean arrival at the block's
-registers. A chip-level tool must provide it or replace each call by its
-value. In the release build the values are 600.0, 455.8 and 372.8 ps for
-``core`` and 165.4, 120.6 and 95.6 ps for ``apb`` at SS, TT and FF.
+The SDC of both modes sources the sign-off command's procedures by an
+absolute path (``/opt/signoff/sdc.tcl``) and calls ``at_mean_arrival`` for
+``core``, ``apb`` and each of ``link0`` to ``link7``. The procedure returns
+the words ``-clock CLOCK -reference_pin PIN``, where PIN is the clock pin of
+the register nearest the clock's mean arrival at every corner, and every
+``set_input_delay`` and ``set_output_delay`` of the SDC expands them as its
+options. A number in place of a call therefore breaks each of those
+commands. A chip-level tool without the procedures can read the SDC
+rewritten as follows:
+
+- The ``source`` line goes, and every expansion of a call becomes
+  ``-clock CLOCK``.
+- The clock's mean arrival at the corner is added to every delay against
+  that clock, including the ``-min 0`` delays and the 0 of the reset inputs.
+
+The SDC's delays are in ps and the table below is in ns, so a mean arrival
+of t ns on ``link0`` turns the ``-max 1600`` of drive port 0's inputs into
+``-max`` 1600 + 1000 t and their ``-min 0`` into ``-min`` 1000 t.
+Sign-off counts from the register nearest the mean and the rewrite from the
+mean itself, so the two differ by that register's offset from the mean.
+
+The table gives the mean arrival at the block's registers in func mode, from
+the layout that the hand-off views come from.
+
+=======  ======  ======  ======
+Clock    SS      TT      FF
+=======  ======  ======  ======
+core
+apb
+link0
+link1
+link2
+link3
+link4
+link5
+link6
+link7
+=======  ======  ======  ======
+
+Each column is one OpenROAD run of ``scripts/mean_arrival.tcl`` on the top's
+final database, with the corner's SPEF from the hand-off views and the
+corner's Liberty files in ``LIB_FILES`` (the list that ``make handoff`` uses,
+from the flow's ``CORNER`` WC, TC and BC for SS, TT and FF). The script
+sources the func SDC, prints one line ``MEAN_ARRIVAL <clock> <ns>`` for
+each clock and exits non-zero when a clock is missing or has no arrival. For
+SS::
+
+    LIB_FILES=$(make --no-print-directory -f $FLOW_HOME/Makefile \
+        DESIGN_CONFIG=$PWD/flow/weta_tgx/config.mk WORK_HOME=$PWD/build/weta_tgx \
+        TGX_PORT_VIEWS=$PWD/build/tgx_port/views CORNER=WC print-LIB_FILES \
+        | sed -n 's/^LIB_FILES: //p') \
+    TGX_DB=build/weta_tgx/results/asap7/weta_tgx/base/6_final.odb \
+    TGX_SPEF=build/handoff/weta_tgx_SS.spef \
+    openroad -no_init -exit scripts/mean_arrival.tcl
+
+The shift SDC makes the same calls, and its figures have not been
+measured.
 
 Runs
 ----

@@ -204,8 +204,10 @@ Both streams of a drive port use a valid/ready handshake: a beat transfers
 on a rising edge of the link clock where valid and ready are both 1. Once
 the block raises ``tx_valid`` it keeps the beat and its markers unchanged
 until the transfer. The block may lower ``rx_ready`` at any time and never
-depends on ``rx_valid`` to raise it. A frame is one or more beats, from the
-beat with ``sof`` to the beat with ``eof``; a one-beat frame has both.
+depends on ``rx_valid`` to raise it. The link controller may change or
+withdraw a receive beat until it transfers. A frame is one or more beats,
+from the beat with ``sof`` to the beat with ``eof``; a one-beat frame has
+both.
 
 The block leaves no gap inside a transmit frame once its first beat is
 valid, and sends the next frame's header in the cycle after the last beat of
@@ -252,16 +254,17 @@ A received frame that is longer or shorter than its command demands is a
 length error. A header whose tag is not held by the port, or whose tag the
 port has already answered and not yet freed, is an ownership error. Both
 count as port errors, raise the port's error interrupt, and their beats are
-consumed and never compared. The tag of a length error is freed; the tag
-named by an ownership error is not, and a command whose response never
-arrives keeps its tag until the port's link reset.
+consumed. An ownership error's beats are never compared. The tag of a
+length error is freed; the tag named by an ownership error is not, and a
+command whose response never arrives keeps its tag until the port's link
+reset.
 
 Payload beats are compared only while the frame markers are where the
 command expects them. The first beat with a misplaced marker ends the
 comparison of that frame and is not compared, and beats before it keep their
 mismatch counts. A ``sof`` inside a frame ends that frame as a short length
-error and starts a new frame. Beats outside any frame are dropped without
-a count.
+error and starts a new frame. Beats outside any frame are dropped and count
+only in ``RX_BEATS``.
 
 Payload pattern
 ---------------
@@ -382,7 +385,7 @@ the APB3 protocol.
      - descriptor store N: descriptor d, word w at + 16 * d + 4 * w
    * - 0x10000 to 0x10FFF
      - mismatch log: record r, word w at 0x10000 + 16 * r + 4 * w, read only;
-       records not yet written read 0
+       records at or above the count in ``LOG_STATUS`` read 0
 
 Word w of a 128-bit entry holds bits 32w+31 to 32w.
 
@@ -449,7 +452,7 @@ Word w of a 128-bit entry holds bits 32w+31 to 32w.
    * - 0x04
      - ``STATUS``
      - RO
-     - 0x10
+     - 0x1C
      - [0] run; [1] stop pending; [2] drained; [3] link idle;
        [4] link reset needed; [5] tag return in progress;
        [24:16] tags held
@@ -472,7 +475,8 @@ Word w of a 128-bit entry holds bits 32w+31 to 32w.
      - ``PSTATE``
      - RO
      - 0
-     - [7:0] index of the descriptor being expanded; [8] program done,
+     - [7:0] index of the descriptor being expanded, or of the last one
+       once the program is done; [8] program done,
        set when the program's last command is granted
    * - 0x48
      - ``STATS_CTRL``
@@ -532,7 +536,8 @@ copies the matching ``_HI`` bits into a holding register, which the next
 read of ``_HI`` returns, so a pair read low then high is consistent.
 
 A command's latency runs from the cycle its tag was granted to the cycle the
-last beat of its response was checked.
+last beat of its response was checked. A command answered with a length
+error adds no latency.
 
 Port control
 ------------
@@ -541,7 +546,10 @@ Writing ``CTRL`` with bit 0 set starts the port: run becomes 1, the port
 fetches descriptor ``first`` and issues commands. A start while run is 1, or
 while link reset needed is 1, is ignored. Writing bit 1 requests a stop: the
 port issues no further command, and hardware clears run once every issued
-command has completed and the port is drained. A program without
+command has completed and the port is drained. A tag request that is still
+waiting for the pool (at the port's ``TAG_LIMIT``, at a limit of 0 or on an
+empty pool) is withdrawn by the stop and issues no command, so run clears
+once the commands already issued have completed. A program without
 ``repeat`` ends the same way after its last command, and sets the port's
 program-done interrupt, also when a stop was requested as well. A stop requested while run is 0 is ignored.
 
@@ -549,6 +557,11 @@ Commands granted before the stop request are still sent. A write of bit 0
 and bit 1 together is a stop request only. A start that
 arrives in the cycle in which hardware clears run takes effect after the
 clear, so the port starts again.
+
+A port checks the frames that its link controller delivers whether or not
+it runs. An ownership error on a stopped or never-started port is counted in
+``PORT_ERRORS`` and raises the port's error interrupt within a bounded time,
+and its beats are consumed.
 
 Link reset needed is set by the core reset and cleared when the top sees the
 port's link reset asserted in a core cycle after its own core reset has
@@ -669,8 +682,9 @@ is checking, its hold buffer and both FIFOs, waits for its outstanding
 descriptor fetch, allocation, lookup and free to complete and drops their
 results (records already queued still go to the log), and then the pool takes back every tag that the
 port holds, one a core cycle over all 256 tags. Run and stop pending are
-cleared when the return ends, without the program-done interrupt. Other
-ports are not disturbed.
+cleared when the return ends, without the program-done interrupt. The
+port's statistics, ``PROG`` and ``TAG_LIMIT`` are kept. Other ports are not
+disturbed.
 
 APB reset alone (``rst_apb_n``). The apb side is reset, ``irq`` is 0, and
 the access in progress ends without a response. The core side completes that

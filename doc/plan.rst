@@ -239,6 +239,10 @@ port, so no pulse meets a stopped clock.
      - in
      - 
      - allocation response
+   * - ``tag_cancel``
+     - in
+     - 1
+     - allocation request withdrawn by a stop or a flush (no tag)
    * - ``tag_free``, ``tag_free_tag[7:0]``
      - out
      - 
@@ -275,7 +279,8 @@ port, so no pulse meets a stopped clock.
    * - ``ctl_run``
      - in
      - 1
-     - level: the port may issue commands (run set and no stop pending)
+     - level: the port may issue commands (run set and no stop pending),
+       0 in the cycle of ``ctl_start``
    * - ``ctl_start``
      - in
      - 1
@@ -399,6 +404,18 @@ context is written into the SRAM at that address, and the grant, owner and
 map update are registered together. The grant returns through the read-data
 stage and the return register, so ``tag_grant`` also arrives 6 cycles after
 ``tag_req``.
+
+A stop or a link-reset flush withdraws an allocation that is still waiting
+for the pool, whether it waits on the port's limit, a limit of 0 or an empty
+pool. From the cycle in which the top sets the port's stop pending, the
+arbiter grants the port nothing, and a request that is waiting or still
+arriving is answered on the port's ``tag_cancel`` instead. The cancel has a
+flop per port in the read-data stage and its own return register, so it
+needs no store cycle and a busy store cannot delay a stop. A request that
+was granted before the stop keeps its grant, and its command is sent. The
+port clears its pending request on either answer and issues nothing for a
+cancel, so the stop completes once the commands already issued have been
+answered.
 
 Tag pool
 ~~~~~~~~
@@ -580,8 +597,11 @@ core side about 3 core cycles after it leaves the RX FIFO's link end; the
 lookup takes 6 more, and the checker starts on the next cycle. In those 10
 core cycles (3.2 link cycles) at most 4 beats arrive, and the FIFO's own 8
 entries and the synchronizer latency add a further burst of up to 8. A depth
-of 12 is the least that never lowers ``rx_ready`` at full rate; the plan sets
-``HOLD_DEPTH`` from the first synthesis within 12 to 24.
+of 12 is the least that never lowers ``rx_ready`` at full rate.
+``HOLD_DEPTH`` is 16, the planned depth. A harness of one partition peaked
+at 14 entries under the worst lookup contention (run record, Hold buffer
+sizing at first synthesis), so 16 leaves two entries over that peak and
+four over the least depth.
 
 Shortest full-rate frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -670,8 +690,12 @@ log's one-hot write select) add 633 flops to the trunk.
 
 A port's gate is open in every cycle in which any of these holds:
 
-- run is 1 and the port is not both drained (``ctl_quiescent`` as seen at
-  the top) and link idle (``ctl_link_idle`` synchronized into the top);
+- run is 1 and the port is not drained (``ctl_quiescent`` as seen at the
+  top);
+- the port's link side does not report idle (``ctl_link_idle``
+  synchronized into the top), with run set or clear, so that beats which
+  reach a stopped or never-started port are taken and checked, and an
+  ownership error among them is counted at once;
 - the core reset or its delayed copy is asserted, or the port's link reset
   as seen at the top is asserted, or its flush or tag return is in progress;
 - a start was sent in the last 8 cycles;
