@@ -141,10 +141,10 @@
     "plusargs": [
       "+test=workload",
       "+test=start",
-      "+test=stop",
+      "+test=stop,stop_waiting",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=errors",
+      "+test=errors,stopped_receive",
       "+test=apb_reset",
       "+test=silent",
       "+test=regs",

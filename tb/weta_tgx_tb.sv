@@ -41,6 +41,7 @@ module weta_tgx_tb;
   logic [17:0] scan_out;
 
   string       test_name;
+  string       tests [$];
   int          seed;
   real         watchdog_ns;
 
@@ -2022,11 +2023,276 @@ module weta_tgx_tb;
     expect_reg(REG_LOG_STATUS, 32'h0, 32'hFFFF_FFFF, "LOG_STATUS after the resets");
   endtask
 
+  // STOP WITH A TAG REQUEST WAITING
+
+  // Drives as after the power-on reset, whichever test ran before in the same run.
+  task automatic bring_up();
+    foreach (drives[port]) begin
+      drives[port].defaults();
+      drives[port].allow = 0;
+    end
+    core_reset(core_reset_ns());
+    link_reset_all();
+    expect_tags_free(TAGS);
+  endtask
+
+  // A stopped port starts again and runs a short program to its end.
+  task automatic run_after_stop(input int port, input logic [39:0] lba);
+    load_descriptor(port, 8, make_descriptor(lba, 1, OP_READ, 1'b0, 32'h5700_0000 + 32'(port), 4, 1));
+    set_program(port, 8, 8, 1'b0);
+    run_program(port, 5000.0);
+    check_counts(port);
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, int_done(port), 32'hFFFF_FFFF, "INT_STATUS after a program that follows a stop");
+    write_reg(REG_INT_STATUS, int_done(port));
+  endtask
+
+  task automatic expect_commands(input int port, input longint base, input int count, input string name);
+    if (drives[port].commands_seen - base != count)
+      fail($sformatf("port %0d sent %0d headers %s, %0d were granted before the stop", port,
+                     drives[port].commands_seen - base, name, count));
+    expect_port(port, PORT_CMDS, 32'(count), 32'hFFFF_FFFF, $sformatf("CMDS %s", name));
+  endtask
+
+  // Port 0 at its tag limit with its drive silent, so that its next tag request waits at the stop.
+  task automatic stop_at_limit(input int limit);
+    longint base;
+    bring_up();
+    write_port(0, PORT_TAG_LIMIT, 32'(limit));
+    drives[0].tag_limit = limit;
+    drives[0].hold = 1;
+    load_descriptor(0, 0, make_descriptor(40'h00_0050_0000, 1, OP_READ, 1'b0, 32'h5050_0000 + 32'(limit), 41, 1));
+    set_program(0, 0, 0, 1'b0);
+    base = drives[0].commands_seen;
+    start_port(0);
+    wait_commands(0, base + limit, 3000.0);
+    #(200.0);
+    expect_port(0, PORT_STATUS, {7'h0, 9'(limit), 16'h0001}, 32'h01FF_0003, "STATUS at its tag limit");
+
+    stop_port(0);
+    expect_port(0, PORT_CMDS, 32'(limit), 32'hFFFF_FFFF, "CMDS at the stop");
+    drives[0].hold = 0;
+    wait_stopped(0, 5000.0);
+    check_idle(0);
+    expect_commands(0, base, limit, $sformatf("after a stop at tag limit %0d", limit));
+    expect_tags_free(TAGS);
+    check_counts(0);
+    expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after a stop at the tag limit");
+    run_after_stop(0, 40'h00_0054_0000);
+  endtask
+
+  // Port 0 can take no tag at all.
+  task automatic stop_at_zero_limit();
+    longint base;
+    bring_up();
+    write_port(0, PORT_TAG_LIMIT, 32'd0);
+    drives[0].tag_limit = 0;
+    load_descriptor(0, 0, make_descriptor(40'h00_0051_0000, 1, OP_READ, 1'b0, 32'h5151_0000, 4, 1));
+    set_program(0, 0, 0, 1'b0);
+    base = drives[0].commands_seen;
+    start_port(0);
+    #(2000.0);
+    expect_port(0, PORT_STATUS, 32'h0000_0001, 32'h01FF_0003, "STATUS at tag limit 0");
+
+    stop_port(0);
+    wait_stopped(0, 1000.0);
+    check_idle(0);
+    expect_commands(0, base, 0, "after a stop at tag limit 0");
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after a stop at tag limit 0");
+    write_port(0, PORT_TAG_LIMIT, 32'd8);
+    drives[0].tag_limit = 8;
+    run_after_stop(0, 40'h00_0054_0000);
+  endtask
+
+  // Port 0 holds 200 tags, so port 1 takes the other 56 and then waits on the empty pool below its own limit.
+  task automatic stop_on_empty_pool();
+    longint base [2];
+    longint answers;
+    bring_up();
+    for (int port = 1; port < PORTS; port++) begin
+      write_port(port, PORT_TAG_LIMIT, 32'd0);
+      drives[port].tag_limit = 0;
+    end
+    write_port(0, PORT_TAG_LIMIT, 32'd200);
+    drives[0].tag_limit = 200;
+    drives[0].hold = 1;
+    load_descriptor(0, 0, make_descriptor(40'h00_0052_0000, 1, OP_READ, 1'b0, 32'h5252_0000, 200, 1));
+    set_program(0, 0, 0, 1'b0);
+    base[0] = drives[0].commands_seen;
+    answers = drives[0].answers_sent;
+    start_port(0);
+    wait_commands(0, base[0] + 200, 5000.0);
+    #(200.0);
+    expect_tags_free(TAGS - 200);
+
+    write_port(0, PORT_TAG_LIMIT, 32'd10);
+    drives[0].tag_limit = 10;
+    write_port(1, PORT_TAG_LIMIT, 32'd246);
+    drives[1].tag_limit = 246;
+    drives[1].hold = 1;
+    load_descriptor(1, 0, make_descriptor(40'h00_0053_0000, 1, OP_READ, 1'b0, 32'h5353_0000, 300, 1));
+    set_program(1, 0, 0, 1'b0);
+    base[1] = drives[1].commands_seen;
+    start_port(1);
+    wait_commands(1, base[1] + 56, 3000.0);
+    #(200.0);
+    expect_tags_free(0);
+    expect_port(1, PORT_STATUS, 32'h0038_0001, 32'h01FF_0003, "STATUS waiting on the empty pool");
+
+    // tags come back to the pool while port 1 still holds its own
+    stop_port(1);
+    expect_port(1, PORT_CMDS, 32'd56, 32'hFFFF_FFFF, "CMDS at the stop");
+    drives[0].hold = 0;
+    wait_answers(0, answers + 8, 5000.0);
+    #(200.0);
+    if (drives[1].commands_seen - base[1] != 56)
+      fail($sformatf("port 1 sent %0d headers once port 0 freed tags, 56 were granted before the stop",
+                     drives[1].commands_seen - base[1]));
+    drives[1].hold = 0;
+    wait_stopped(1, 20000.0);
+    check_idle(1);
+    expect_commands(1, base[1], 56, "after a stop on the empty pool");
+    check_counts(1);
+    wait_stopped(0, 60000.0);
+    check_idle(0);
+    check_counts(0);
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, int_done(0), 32'hFFFF_FFFF, "INT_STATUS after a stop on the empty pool");
+    write_reg(REG_INT_STATUS, int_done(0));
+
+    write_port(1, PORT_TAG_LIMIT, 32'd8);
+    drives[1].tag_limit = 8;
+    run_after_stop(1, 40'h00_0055_0000);
+  endtask
+
+  task automatic test_stop_waiting();
+    stop_at_limit(1);
+    stop_at_limit(2);
+    stop_at_limit(5);
+    stop_at_zero_limit();
+    stop_on_empty_pool();
+  endtask
+
+  // STOPPED PORT RECEIVE
+
+  task automatic wait_taken(input int port, input real limit_ns, input string name);
+    realtime deadline;
+    deadline = $realtime + limit_ns;
+    while ((drives[port].injected.size() != 0 || rx_valid[port]) && $realtime < deadline)
+      #(4.0);
+    if (drives[port].injected.size() != 0 || rx_valid[port])
+      fail($sformatf("port %0d: %s not taken within %0.0f ns, rx_ready %0b", port, name, limit_ns, rx_ready[port]));
+  endtask
+
+  // Only global registers are read at first, because a port register access must not be what
+  // lets the port check its frame.
+  task automatic expect_error_seen(input int port, input string name);
+    localparam real SEEN_NS = 2000.0;
+    logic [31:0] status;
+    realtime     start_time;
+    realtime     seen_time;
+    bit          seen;
+    start_time = $realtime;
+    seen = 0;
+    while ($realtime - start_time < 5000.0) begin
+      read_reg(REG_INT_STATUS, status);
+      if (!seen && (status & int_error(port)) != 0) begin
+        seen = 1;
+        seen_time = $realtime - start_time;
+      end
+      expect_tags_free(TAGS);
+    end
+    if (!seen)
+      fail($sformatf("port %0d: no port error in INT_STATUS within 5000 ns of %s, INT_STATUS %08h", port, name,
+                     status));
+    else if (seen_time > SEEN_NS)
+      fail($sformatf("port %0d: port error of %s in INT_STATUS after %0.0f ns, %0.0f ns allowed", port, name,
+                     seen_time, SEEN_NS));
+    if (irq !== 1'b1)
+      fail($sformatf("irq is %b 5000 ns after %s on port %0d", irq, name, port));
+
+    expect_port(port, PORT_PORT_ERRORS, 32'd1, 32'hFFFF_FFFF, $sformatf("PORT_ERRORS, first read after %s", name));
+    expect_port(port, PORT_STATUS, 32'h0000_000C, 32'h01FF_003F, $sformatf("STATUS after %s", name));
+    check_counts(port);
+    expect_reg(REG_INT_STATUS, int_error(port), 32'hFFFF_FFFF, $sformatf("INT_STATUS after %s", name));
+    write_reg(REG_INT_STATUS, int_error(port));
+    expect_irq(1'b0, "port error cleared");
+  endtask
+
+  task automatic test_stopped_receive();
+    command_t command;
+    longint   base;
+
+    bring_up();
+    write_reg(REG_INT_ENABLE, 32'hFFFF_FFFF);
+
+    // port never started
+    command = descriptor_command(make_descriptor(40'h00_0033_0000, 1, OP_READ, 1'b0, 32'h3333_0003, 1, 0), 0, 0);
+    drives[3].injected.push_back(make_frame(8'(tags_in_flight.find_free()), command, 1));
+    wait_taken(3, 500.0, "one-beat frame with a free tag");
+    expect_error_seen(3, "a one-beat frame with a free tag");
+
+    // repeated answer once the program has ended
+    load_descriptor(2, 0, make_descriptor(40'h00_0023_0000, 1, OP_READ, 1'b0, 32'h2323_0000, 2, 1));
+    set_program(2, 0, 0, 1'b0);
+    run_program(2, 5000.0);
+    check_counts(2);
+    expect_reg(REG_INT_STATUS, int_done(2), 32'hFFFF_FFFF, "INT_STATUS after the program of port 2");
+    write_reg(REG_INT_STATUS, int_done(2));
+    expect_irq(1'b0, "program done cleared");
+    clear_counts(2);
+    command = descriptor_command(drives[2].prog.store[0], 1, 0);
+    drives[2].injected.push_back(make_frame(drives[2].answered[$], command, 65));
+    wait_taken(2, 2000.0, "repeated read answer");
+    expect_error_seen(2, "a repeated read answer");
+
+    // answer to a tag dropped by the link reset
+    drives[4].hold = 1;
+    load_descriptor(4, 0, make_descriptor(40'h00_0043_0000, 1, OP_READ, 1'b0, 32'h4343_0000, 8, 1));
+    set_program(4, 0, 0, 1'b0);
+    base = drives[4].commands_seen;
+    start_port(4);
+    wait_commands(4, base + 8, 3000.0);
+    #(100.0);
+    link_reset(4, link_reset_ns(4));
+    wait_port_ready(4, 3000.0);
+    drives[4].hold = 0;
+    clear_counts(4);
+    expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after the link reset of port 4");
+    if (drives[4].aborted.size() != 8)
+      fail($sformatf("port 4 drive dropped %0d commands at its link reset, expected 8", drives[4].aborted.size()));
+    else begin
+      command = descriptor_command(drives[4].prog.store[0], 0, 0);
+      drives[4].injected.push_back(make_frame(drives[4].aborted[0], command, 54));
+      wait_taken(4, 2000.0, "54-beat answer to a dropped tag");
+      expect_error_seen(4, "a 54-beat answer to a dropped tag");
+    end
+
+    // every port runs normally afterwards
+    foreach (drives[port])
+      clear_counts(port);
+    start_streams(8'b0001_1100);
+    #(1000.0);
+    finish_streams(8'b0001_1100);
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after streams on the same ports");
+  endtask
+
   // RUN CONTROL
 
   task automatic configure();
+    int start;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
+
+    // A run may list several tests, which follow each other in that order (+test=stop,stop_waiting).
+    start = 0;
+    for (int k = 0; k <= test_name.len(); k++)
+      if (k == test_name.len() || test_name[k] == ",") begin
+        tests.push_back(test_name.substr(start, k - 1));
+        start = k + 1;
+      end
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     if (!$value$plusargs("period_ns=%f", core_period))
@@ -2044,7 +2310,7 @@ module weta_tgx_tb;
         link_phase[port] = 0.37 + 0.05 * seed;
       end
     end
-    watchdog_ns = 200000.0;
+    watchdog_ns = 200000.0 * tests.size();
   endtask
 
   task automatic finish_run();
@@ -2073,99 +2339,165 @@ module weta_tgx_tb;
     finish_run();
   end
 
-  bit ready = 1'b0;   // power-on reset done, the selected test may start
+  int turn = -1;   // index in tests of the test that runs, from the end of the power-on reset
+
+  function automatic int test_index(input string name);
+    foreach (tests[k])
+      if (tests[k] == name)
+        return k;
+    return -1;
+  endfunction
+
+  task automatic next_test();
+    turn++;
+    if (turn == tests.size())
+      finish_run();
+  endtask
 
   initial begin
     configure();
     create_drives();
     clocks_on = 1;
     power_on_reset();
-    if (!(test_name inside {"workload", "start", "stop", "core_reset", "link_reset", "errors", "apb_reset", "silent",
-                            "regs", "resets"})) begin
-      fail($sformatf("unknown test %s", test_name));
-      finish_run();
-    end
-    ready = 1;
+    foreach (tests[k])
+      if (!(tests[k] inside {"workload", "start", "stop", "core_reset", "link_reset", "errors", "apb_reset", "silent",
+                             "regs", "resets", "stop_waiting", "stopped_receive"})) begin
+        fail($sformatf("unknown test %s", tests[k]));
+        finish_run();
+      end
+    turn = 0;
   end
 
   // Each test is its own process, which keeps the simulator's code for each one small.
   initial begin
-    wait (ready);
-    if (test_name == "workload") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("workload");
+    if (index >= 0) begin
+      wait (turn == index);
       test_workload();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "start") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("start");
+    if (index >= 0) begin
+      wait (turn == index);
       test_start();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "stop") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("stop");
+    if (index >= 0) begin
+      wait (turn == index);
       test_stop();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "core_reset") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("core_reset");
+    if (index >= 0) begin
+      wait (turn == index);
       test_core_reset();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "link_reset") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("link_reset");
+    if (index >= 0) begin
+      wait (turn == index);
       test_link_reset();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "errors") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("errors");
+    if (index >= 0) begin
+      wait (turn == index);
       test_errors();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "apb_reset") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("apb_reset");
+    if (index >= 0) begin
+      wait (turn == index);
       test_apb_reset();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "silent") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("silent");
+    if (index >= 0) begin
+      wait (turn == index);
       test_silent();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "regs") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("regs");
+    if (index >= 0) begin
+      wait (turn == index);
       test_regs();
-      finish_run();
+      next_test();
     end
   end
 
   initial begin
-    wait (ready);
-    if (test_name == "resets") begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("resets");
+    if (index >= 0) begin
+      wait (turn == index);
       test_resets();
-      finish_run();
+      next_test();
+    end
+  end
+
+  initial begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("stop_waiting");
+    if (index >= 0) begin
+      wait (turn == index);
+      test_stop_waiting();
+      next_test();
+    end
+  end
+
+  initial begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("stopped_receive");
+    if (index >= 0) begin
+      wait (turn == index);
+      test_stopped_receive();
+      next_test();
     end
   end
 
