@@ -718,3 +718,101 @@ beside the arbiter, its select runs out to the record and the data comes
 back to ``u_log_ram``, whose pins stand about 360 um east of port 0's
 centre on the plan's floorplan. Setup at SS in the next whole sign-off run
 covers both.
+
+Stop withdrawal, receive checking at a stopped port and the hold depth
+----------------------------------------------------------------------
+
+The third RTL change after freeze was reviewed in the same way, by a reader
+who had only the requirements and the revised plan. A stop or a flush now
+withdraws a tag request that waits for the pool and answers it on a new
+partition input, ``tag_cancel``. A port's gate also stays open while its
+link side is not idle, with run set or clear, and ``HOLD_DEPTH`` is 16. The
+reader worked the cases by hand from the plan and ran nothing. We checked
+each finding against the RTL, ran the bench with Verilator's ``--assert``
+on every test of the bench, so that the allocation checks in ``tgx_ctx``
+(one request, one grant or cancel, never both) ran too, and corrected the
+plan where it fell short of the design. No finding changed the RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 34 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R8-1
+     - serious
+     - A port whose link clock is absent, or whose link reset is held,
+       reports not idle, so the new term keeps its gate open with run clear
+       and its flops keep switching.
+     - None in the RTL. The link reset held open the gate before this
+       change as well (DR-4), and every link controller is on the chip,
+       so its clock runs while the block is powered. A slot whose link
+       clock stops with its reset released keeps its gate open, and this
+       stays listed as a weakness.
+     - Not covered. The bench runs every link clock from power-up.
+   * - R8-2
+     - serious
+     - The plan (Resets) still answered a flushing port's waiting request
+       with a grant that takes no tag, and a tag freed by another port in
+       the cycle of the link reset could still be granted to it.
+     - Plan corrected. The flush cancel uses ``tag_cancel``. A grant that
+       reaches the port during the flush is dropped and its tag comes back
+       with the tag return, as before.
+     - ``test=link_reset`` (link reset of a port at its tag limit with a stop pending, pool count after the return)
+   * - R8-3
+     - serious
+     - A stop inside a descriptor with loop iterations left seemed never to
+       drain, since the plan counted a command being expanded as not
+       drained.
+     - Plan corrected. The engine counts the expansion only while run is
+       set, as the RTL always did.
+     - ``test=stop,stop_waiting`` (long descriptors stopped early)
+   * - R8-4
+     - minor
+     - A start written while a stop is pending has no defined outcome.
+     - None. The interface document ignores a start while run is 1, and a
+       stop is pending only while run is 1.
+     - ``test=stop,stop_waiting`` writes a start while run is 1, not while a stop is pending
+   * - R8-5
+     - serious
+     - A cancel taken from the waiting request could reach the port before
+       a grant that was registered in the same cycle as the stop, leaving
+       one tag owned and never sent.
+     - None in the RTL. The grant and the cancel are decided in the same
+       arbiter cycle, and both clear the waiting request. The plan now says
+       that exactly one answers each request.
+     - ``test=stop,stop_waiting`` (pool count back to 256 after each stop), allocation checks with ``--assert``
+   * - R8-6
+     - minor
+     - "The arbiter grants the port nothing" reads as if lookups stopped
+       too, so a stop could never drain.
+     - Plan reworded: no allocation, lookups and frees go on.
+     - ``test=stop,stop_waiting`` (stop with reads outstanding)
+   * - R8-7
+     - minor
+     - The depth derivation used the lookup without contention. With all
+       eight ports waiting the lookup waits 25 core cycles, so 12 is not
+       the least depth at full rate.
+     - Plan corrected: 16 is the least depth under the worst contention,
+       and ``HOLD_DEPTH`` is 16.
+     - ``test=workload`` (1000 beats per 1000 link cycles)
+   * - R8-8
+     - serious
+     - Depth 16 in the outline fixed for the depth-23 netlist leaves the
+       partition below its 58% utilization.
+     - None. The outline is fixed at RTL freeze, and the plan (Floorplan)
+       derives the size that depth 16 needs and the utilization that the
+       frozen outline gives.
+     - Floorplan check in ``make signoff``
+   * - R8-9
+     - minor
+     - The plan's counts of return registers and gated flops leave out the
+       cancel's flops, and the placement of the return registers might
+       miss the new one.
+     - Counts updated from the new synthesis. The flow finds the return
+       registers as the loads of each port's gate buffer, so the cancel's
+       register is placed with the others.
+     - Gating check in ``make signoff``

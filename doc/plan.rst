@@ -327,8 +327,8 @@ when ``ctx_owned`` is 0.
 Drained condition
 ~~~~~~~~~~~~~~~~~
 
-``ctl_quiescent`` is 1 when the port has no command pending or being
-expanded, holds no tag, has no descriptor fetch, allocation, lookup, free or
+``ctl_quiescent`` is 1 when the port has no command pending, none being
+expanded while run is set, holds no tag, has no descriptor fetch, allocation, lookup, free or
 record handover outstanding, its record queue, hold buffer and both FIFOs
 (as seen from the core side) are empty, and both streams are between
 frames. It is registered, and falls no later than the cycle in which the
@@ -408,8 +408,11 @@ stage and the return register, so ``tag_grant`` also arrives 6 cycles after
 A stop or a link-reset flush withdraws an allocation that is still waiting
 for the pool, whether it waits on the port's limit, a limit of 0 or an empty
 pool. From the cycle in which the top sets the port's stop pending, the
-arbiter grants the port nothing, and a request that is waiting or still
-arriving is answered on the port's ``tag_cancel`` instead. The cancel has a
+arbiter grants the port no allocation (its lookups and frees go on), and a
+request that is waiting or still arriving is answered on the port's
+``tag_cancel`` instead. The grant and the cancel are decided in the same
+arbiter cycle and both clear the waiting request, so exactly one of
+``tag_grant`` and ``tag_cancel`` answers each ``tag_req``. The cancel has a
 flop per port in the read-data stage and its own return register, so it
 needs no store cycle and a busy store cannot delay a stop. A request that
 was granted before the stop keeps its grant, and its command is sent. The
@@ -595,13 +598,15 @@ cover the lookup and the FIFO crossing while beats keep arriving.
 The hold buffer is sized from that wait. A read frame's header enters the
 core side about 3 core cycles after it leaves the RX FIFO's link end; the
 lookup takes 6 more, and the checker starts on the next cycle. In those 10
-core cycles (3.2 link cycles) at most 4 beats arrive, and the FIFO's own 8
-entries and the synchronizer latency add a further burst of up to 8. A depth
-of 12 is the least that never lowers ``rx_ready`` at full rate.
-``HOLD_DEPTH`` is 16, the planned depth. A harness of one partition peaked
-at 14 entries under the worst lookup contention (run record, Hold buffer
-sizing at first synthesis), so 16 leaves two entries over that peak and
-four over the least depth.
+core cycles (3.125 link cycles) at most 4 beats arrive, and the FIFO's own 8
+entries and the synchronizer latency add a further burst of up to 8, so a
+depth of 12 serves a lookup without contention. With all eight ports
+waiting, a lookup waits up to 15 arbiter cycles more. The wait is then 25
+core cycles (7.8 link cycles), in which at most 8 beats arrive, and with the
+burst of 8 the least depth that never lowers ``rx_ready`` at full rate is
+16. ``HOLD_DEPTH`` is 16, the planned depth. A harness of one partition
+peaked at 14 entries under the worst lookup contention (run record, Hold
+buffer sizing at first synthesis).
 
 Shortest full-rate frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -657,8 +662,9 @@ the ungated core domain. The sequence at the top is:
 
 A new link reset during the sequence restarts it. A start is ignored during
 the sequence. While the port flushes, an allocation it is still waiting for
-is answered with a grant that takes no tag, which the port drops, so a port
-at its tag limit cannot deadlock its own flush.
+is withdrawn and answered on ``tag_cancel`` (Context lookup path), so a port
+at its tag limit cannot deadlock its own flush. A grant that reaches the
+port during the flush is dropped, and its tag comes back with the return.
 
 APB reset. The bridge's apb side starts with its request low and waits for
 the core side's busy level, synchronized into apb, to fall before it raises
@@ -832,14 +838,19 @@ Floorplan
      - the rest, split at the centre by the PLL keep-out (45 x 35 um on the
        south edge, no cells and no routing on M1 to M7)
 
-The first synthesis set the sizes. With ``HOLD_DEPTH = 23`` the partition
-maps to 24,016 logic cells and 3,439 um2, 3,823 um2 once its flops are scan
-flops. At 58% that needs 6,592 um2, and 8% more is left for the tree and
-repair, so the partition is 74.304 x 99.36 um (a multiple of the 0.432 um
-site and M5 pitch across and of the 2.16 um row pair and M4 pitch up). Eight
-of them with 10.368 um channels and 5.184 um margins make the die 677.376 x
-220.32 um (3.07:1). The top maps to about 28,000 logic cells, against the
-16,000 first planned, most of the difference being the boundary registers of
+The first synthesis set the sizes, and the outline was fixed from it at RTL
+freeze: the partition is 74.304 x 99.36 um (a multiple of the 0.432 um site
+and M5 pitch across and of the 2.16 um row pair and M4 pitch up). Eight of
+them with 10.368 um channels and 5.184 um margins make the die 677.376 x
+220.32 um (3.07:1).
+
+With ``HOLD_DEPTH = 16`` the partition maps to 21,623 logic cells and
+3,108 um2, 3,456 um2 once its flops are scan flops. At 58% that needs
+5,958 um2 of core, and 8% more for the tree and repair gives 6,434 um2, a
+partition of about 74.304 x 90.72 um. The outline stays as frozen, so the
+partition's core of 7,117 um2 holds its scan netlist at 48.6%, and the
+routed utilization (README) lies below the 58% target rather than at it.
+The top maps to about 29,000 logic cells, against the 16,000 first planned, most of the difference being the boundary registers of
 85 to 128 bits beside each partition; the plan takes the measured figure.
 The SRAMs stand on the south edge rather than mid-band, because mid-band they
 left only the clock channel for the buses into the centre.
@@ -872,10 +883,13 @@ and branch coverage run in CI from there on. A later RTL change needs a
 reason from a report, a review or a failing test. The top's first whole
 sign-off run gave two such reasons: the setup miss on the register read path
 (Register access) and the load on the context store's read data (Context
-lookup path).
+lookup path). Bench cases later gave the third: a stop that left a
+waiting tag request to be granted, and frames at a stopped port that went
+unchecked (Context lookup path, Regional clock gates and the trunk), and with it the
+hold buffer was set to its planned depth.
 
-At 58% utilization the partition is 74.304 x 99.36 um (7,382.8 um2), and the
-plan's floorplan around eight of them gives the die outline that is fixed as
+The partition's outline is 74.304 x 99.36 um (7,382.8 um2), and the plan's
+floorplan around eight of them gives the die outline that is fixed as
 the die-area target:
 
 .. list-table::

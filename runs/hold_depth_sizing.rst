@@ -51,8 +51,13 @@ peaking at 14 entries under the worst lookup contention (15 arbiter cycles),
 and ``rx_ready`` falling once at a depth of 12. Depths from 16 up never
 lowered it.
 
-Decision: ``HOLD_DEPTH = 23``, whose 24,016 logic cells are the nearest to
-the plan's 24,000. It also leaves 9 entries of margin over the observed peak.
+The first decision took ``HOLD_DEPTH = 23``, whose 24,016 logic cells are
+the nearest to the plan's 24,000. A cell count is no reason for a depth,
+since every entry past the function's need is logic added to reach a size.
+The depth is now 16, the planned depth and the least that covers a lookup
+under the worst contention (design plan, Payload and checking), which this
+table puts at 21,471 logic cells and 4,759 flops, 2,545 logic cells and 509
+flops fewer than depth 23.
 
 Not checked here: placement, scan and repair change the count (the placed
 partition at depth 16 held 22,767 cells with taps aside), and only the
