@@ -256,25 +256,8 @@ of t ns on ``link0`` turns the ``-max 1600`` of drive port 0's inputs into
 Sign-off counts from the register nearest the mean and the rewrite from the
 mean itself, so the two differ by that register's offset from the mean.
 
-The table gives the mean arrival at the block's registers in func mode, from
-the layout that the hand-off views come from.
-
-=======  ======  ======  ======
-Clock    SS      TT      FF
-=======  ======  ======  ======
-core
-apb
-link0
-link1
-link2
-link3
-link4
-link5
-link6
-link7
-=======  ======  ======  ======
-
-Each column is one OpenROAD run of ``scripts/mean_arrival.tcl`` on the top's
+The mean arrival of each clock at each corner, in func mode, is measured
+on the layout that the hand-off views come from. Each corner is one OpenROAD run of ``scripts/mean_arrival.tcl`` on the top's
 final database, with the corner's SPEF from the hand-off views and the
 corner's Liberty files in ``LIB_FILES`` (the list that ``make handoff`` uses,
 from the flow's ``CORNER`` WC, TC and BC for SS, TT and FF). The script

@@ -349,3 +349,13 @@ taps aside.
      - 277 (global route)
      - 0 router, 0 deck
      - 6,422
+   * - `stop_cancel_build <stop_cancel_build.rst>`_
+     - 094a11f
+     - partition
+     - run S, RTL with the stop cancel and ``HOLD_DEPTH`` 16, from an empty build folder, whole sign-off run recorded (SIGNOFF OPEN on slew at FF, 14 pins on one net)
+     - +93.2
+     - 0
+     - +3.4 (FF), +14.8 (SS)
+     - 
+     - 0 router, 0 deck
+     - 3,802

@@ -12,123 +12,103 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level as routed](runs/weta_tgx_routed.png)
 
-**Release 1.0** (commit `3738955`), whose layout is built from commit
-`172551e`, is **not signed off**. One
-`make signoff` from a clean checkout, with the threads pinned, rebuilt both
-levels from their sources to GDS and ran the sign-off command and the
-project's checks on the final layouts ([release build](runs/release_build.rst)).
-The partition `tgx_port` gives SIGNOFF PASS, and its routed utilization,
-which sign-off does not judge, misses its target. At the top, setup, hold,
-slew and load, and clock pin slew stay open. The other checks pass, among
-them routing, the DRC deck (no marker), LVS, static IR drop, equivalence,
-gate-level simulation, clock-domain crossings, mutants and coverage.
+Run S is the current layout, and the block is **not signed off**. It was
+built from an empty build folder at commit `094a11f`, whose RTL withdraws a
+waiting tag request at a stop, checks the frames that reach a stopped
+port and gives the receive hold buffer its planned 16 entries. The steps
+of `make signoff` ran one by one with the threads pinned as the Makefile
+sets them. The partition is routed and judged: SIGNOFF OPEN, with 26
+checks passed and slew at FF on one net open
+([run S](runs/stop_cancel_build.rst)). The top of run S was still in
+detailed routing at this commit, so the top's figures below are those of
+run R, which was built on the RTL before `094a11f` (After release 1.0).
+Each miss is listed below with its best figure and what limits it, and
+stands in `signoff/pending`. The release bars (`signoff run
+signoff/NAME.toml --release`) have not been run, because items are open.
 
-In the build itself the top's verdict was SIGNOFF FAIL, because its record
-check compared the run with figures that commit `172551e` still held from
-an older layout. Repeated on the same layout with the release commit's
-recorded figures, the run gives SIGNOFF OPEN, with 27 checks passed and
-slack, clocks and electrical open. The trunk report and flat timing miss as
-well. Each miss is listed below with its best figure and what limits it,
-and stands in `signoff/pending` at the release commit. The release bars (`signoff run
-signoff/weta_tgx.toml --release`) have not been run, because items are
-open. The clean build repeated the earlier build of the same commit
-exactly, and its trunk report, the hand-off document
-[Core clock trunk report](doc/trunk_report.rst), matches the committed one
-figure by figure.
-
-The RTL was frozen at `9a3bc99` and changed twice since, at `d74268b` and
-`72ce548`, each time with a sign-off run and a design review as its reason.
-The die outline is fixed at 677.376 x 220.32 um (149,239.5 um2), derived in
-the design plan (RTL freeze and die outline). The hand-off views of the
-release come from the release build's layout and are not kept in the
-repository; `make handoff` rebuilds them.
+Release 1.0 (commit `3738955`) is the first layout built by one `make
+signoff` from a clean checkout ([release build](runs/release_build.rst)).
+The RTL was frozen at `9a3bc99` and changed three times since, at
+`d74268b`, `72ce548` and `094a11f`, each with a sign-off run, a failing
+test or a design review as its reason. The die outline is fixed at
+677.376 x 220.32 um (149,239.5 um2) and the partition's at 74.304 x
+99.36 um, derived in the design plan (Floorplan, RTL freeze and die
+outline). The hand-off views are not kept in the repository; `make
+handoff` rebuilds them from the layout.
 
 ## Targets and results
 
-Each figure comes from the release build at commit `172551e` unless its run
-says otherwise (records in `runs/`), all with `HOLD_DEPTH = 23`. Timing,
-electrical and drop figures are sign-off's own, on the routed and extracted
-layouts. The clock figures come from the project's trunk report on the
-same layouts.
+The partition's figures come from run S (the layout of `094a11f`, judged
+at the commit that added the bench's new tests), with `HOLD_DEPTH = 16`.
+The top's figures come from run R (the RTL before `094a11f`), and those
+that need both levels come from the release build, as the Run column says.
+Timing, electrical and drop figures are sign-off's own, on the routed and
+extracted layouts. The clock figures come from the project's trunk report
+on the same layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 0 ps (1.25 ns period) | +113.3 ps (sign-off) | [release build](runs/release_build.rst) |
-| Core clock, setup at SS, top | 0 ps (1.25 ns period) | -141.8 ps on 67 endpoints at the mismatch log's record select, -124.0 ps at the register answer OR | [release build](runs/release_build.rst), [register paths](runs/top_register_paths.rst) |
-| Hold at SS, TT and FF, top | 0 ps | -121.7, -173.6 and -205.5 ps (sign-off), 841, 1,846 and 2,607 endpoints | [release build](runs/release_build.rst) |
-| Hold at SS, TT and FF, partition | 0 ps | +32.0, +17.5 and +9.2 ps (sign-off) | [release build](runs/release_build.rst) |
-| Setup and hold, flat across the hierarchy | 0 ps | setup -141.8 ps at SS, hold -205.5 ps at FF (func and shift) | `make flat-timing` |
+| Core clock, setup at SS, partition | 0 ps (1.25 ns period) | +93.2 ps (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Hold at SS, TT and FF, partition | 0 ps | +14.8, +8.0 and +3.4 ps (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Slew and load, partition | Liberty, 320 ps | 14 pins at 327.2 ps at FF, on one net; none at SS and TT | [run S](runs/stop_cancel_build.rst) |
+| Static IR drop, partition | 0.5% | 0.033% on VDD, 0.030% on VSS (its pins as ideal supplies) | [run S](runs/stop_cancel_build.rst) |
+| Partition size | about 24,000 cells | 21,622 logic cells, 26,399 placed (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Partition utilization | 58% | 53.9% routed, in the outline fixed at RTL freeze | floorplan check of run S's routed partition |
+| Scan chains of the partition, shift simulation | every chain, every scan flop | 2 chains, 4,761 of 4,761 flops (routed) | `make scan-shift-port` on run S |
 | Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench run `test=workload`, in every sign-off run |
-| Partition size | about 24,000 cells | 24,128 logic cells, 29,349 placed (sign-off) | [release build](runs/release_build.rst) |
+| Mutants, top and partition | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at each level | in CI |
+| Coverage, lines and branches | 90% | top 99.6% and 99.0%, partition 99.6% and 99.2% | in CI |
+| Core clock, setup at SS, top | 0 ps (1.25 ns period) | -120.4 ps on 76 endpoints (sign-off) | run R, [routed clock ECO](runs/top_clock_eco.rst) |
+| Hold at SS, TT and FF, top | 0 ps | -24.3, -20.1 and -53.3 ps (sign-off), 3, 30 and 363 endpoints | run R |
+| Slew and load, top | Liberty, 320 ps | 1,750 pins over 320 ps and 9 over the load limit at SS | run R |
+| Setup and hold, flat across the hierarchy | 0 ps | setup -120.4 ps at SS, hold -53.3 ps at FF | run R, `make flat-timing` |
+| Core insertion and skew, partitions included | 600 ps, 100 ps | 638.6 ps and 49.5 ps at SS, skew 65.3 ps at TT and 77.5 ps at FF | run R, `make trunk-report` |
+| Regional gate outputs, spread | 30 ps | 34.7 ps at SS, 29.1 ps at TT, 26.2 ps at FF | run R, `make trunk-report` |
+| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.40%, summed 1.43% on VDD | run R, `make ir-sum` |
 | Top size | about 16,000 cells | 28,883 logic cells, 47,046 placed and routed (sign-off) | [release build](runs/release_build.rst) |
-| Partition utilization | 58% | 58.0% placed, 59.4% routed (hold repair for a 12 ps margin) | floorplan check in `make signoff`, [hold buffer classes](runs/hold_buffer_classes.rst) |
-| Channels between partitions | at most 12 um | 10.368 um (routed top) | floorplan check of the routed top, [release build](runs/release_build.rst) |
-| Core insertion and skew, partitions included | 600 ps, 100 ps | 759.6 ps and 233.3 ps at SS, 628.3 ps and 240.3 ps at TT, skew 245.8 ps at FF | `make trunk-report` |
-| Regional gate outputs, spread | 30 ps | 56.7 ps at SS, 52.6 ps at TT, 50.7 ps at FF (3.9 ps at the clock stage, estimate) | `make trunk-report` |
-| Link insertion and skew | 350 ps, 80 ps | at most 183.2 ps, skew 28.6 ps in every copy at SS | `make trunk-report` |
-| Static IR drop, partition | 0.5% | 0.029% on VDD, 0.047% on VSS (its pins as ideal supplies) | [release build](runs/release_build.rst) |
-| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.42% on VDD and 1.12% on VSS (sign-off), summed 1.45% and 1.17% | `make ir-sum` |
-| Gated core flops | at least 85% | 87.65% on the routed layouts | gating check in `make signoff` |
-| SLVT cells | at most 35% | 0.25% overall on the routed layouts | Vt check in `make signoff` |
-| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples | `make check-resets-x` |
-| Scan chains, shift simulation | every chain, every scan flop | partition: 2 chains, 5,269 of 5,269 flops; top: 18 chains, 49,694 of 49,694 (both routed) | `make scan-shift-port`, `make scan-shift-top` |
-| Mutants, top | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | [release build](runs/release_build.rst) |
-| Mutants, partition | 26 of 30, 14 of 20 | 27 of 30, 19 of 20 | [release build](runs/release_build.rst) |
-| Coverage, lines and branches | 90% | top 99.5% and 99.0%, partition 99.6% and 99.2% | [release build](runs/release_build.rst), in CI |
+| Channels between partitions | at most 12 um | 10.368 um (routed top) | floorplan check of the release build's top |
+| Link insertion and skew | 350 ps, 80 ps | at most 183.2 ps, skew 28.6 ps in every copy at SS | release build, `make trunk-report` |
+| Gated core flops | at least 85% | 86.06% (run S's routed partition and placed top) | run S, `make check-gating` |
+| SLVT cells | at most 35% | 0.16% overall (run S's routed partition and placed top) | run S, `make check-vt` |
+| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples | RTL of `094a11f`, `make check-resets-x` |
+| Scan chains of the top, shift simulation | every chain, every scan flop | 18 chains, 49,694 of 49,694 (routed) | release build, `make scan-shift-top` |
 
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- Top setup: -141.8 ps at SS on 67 endpoints, after three attempts (two RTL
-  steps and setup repair on global-route parasitics, which took the first
-  route's -834.3 ps to this). Two cones still cross the row in one cycle:
-  the log's record select (`write_port` choosing one of eight held records
-  that span the row) and the OR of the eight register answers.
-- Top hold: -205.5 ps at FF on 2,607 endpoints (926 SRAM inputs, 1,015 flop
-  data inputs, 492 scan inputs, 174 partition inputs). Each is a launch on
-  an earlier clock group than its capture: hold is repaired at the clock
-  stage, whose estimates show the tree balanced, and the routed groups
-  spread over 245.8 ps at FF. A routed hold ECO inserted 12,927 buffers and
-  could not reroute them in 45 minutes, and hold repair on global-route
-  parasitics had not finished its first pass in 11 minutes.
-- Top clock: gate outputs spread 56.7 ps, insertion 759.6 ps at the
-  descriptor stores and skew 233.3 ps at SS. The gates' clock pins land at
-  363 to 419 ps, where the clock stage estimated 219 to 222 ps; the
-  descriptor stores' tree spans the width and lands last, and the ungated
-  top's own tree alone spans 208 ps. Three trunk designs have missed these
-  limits (the first trunk, the 90 um stretches with repeaters and the
-  triple-width rule, and a routed clock ECO that could not be rerouted).
-  After the release a fourth, with the trunk over the partitions (run H),
-  brought the gate outputs within 24.5 ps and every gated group within
-  600 ps, and a fifth, with the ungated top in eight column trees on the
-  trunk (run J), brought insertion to 637.9 ps and skew to 137.7 ps at SS,
-  with the gate outputs at 33.5 ps, and the routed clock ECO (run R)
-  brought the skew within 100 ps at every corner (below).
-- Top electrical: 2,237 pins slew over 320 ps at SS and 24 pins carry more
-  than 46.08 fF, on routed wires longer than estimated; repair on
-  global-route parasitics made no progress in 5 minutes on 51,000 nets.
-  10 clock pins slew above 60 ps at TT (150.1 ps worst), on leaf nets
-  routed round the crowded centre; in run J every clock pin is within
-  60 ps (34.5 ps worst), and 1,700 pins still slew over 320 ps.
-- The partition's routed utilization is 59.4% against the 58% that sized it.
-  947 of its 2,672 hold buffers sit on scan links for the 12 ps margin alone;
-  a 6 ps margin would leave about 92 of them, and needs both levels rebuilt.
-- After a stop, a tag request already waiting at the port's tag limit is
-  still granted, so the port issues one more command, which the interface
-  specification does not allow. The bench does not check for it; it needs
-  an RTL change or a caveat in the specification
-  ([mutant 102](runs/mutant_102.rst)).
-- The top holds about 29,000 logic cells against the 16,000 first
-  estimated. Most of the excess is some 4,000 boundary flops that register
-  the 85- to 128-bit payloads beside each partition, and the design plan
-  takes the measured size (Floorplan).
+- Partition slew: 14 pins at 327.2 ps against 320 ps at FF, all loads of
+  one placement buffer whose net spans 14 x 16 um (318.7 ps at SS). The
+  wire sets most of it, so a stronger driver does not reach the limit; the
+  net has to be split, by a routing ECO or a slew margin in the repair
+  after the tree with both levels rebuilt.
+- Top setup: -120.4 ps at SS on 76 endpoints (run R). The worst path,
+  from the context store's access register into its write data, loses
+  0.28 ns behind a long routed wire at the centre, and 25.7 ps of useful
+  skew to the clock ECO, which padded its launching leaf. Two RTL steps and
+  setup repair on global-route parasitics came before.
+- Top hold: -24.3, -20.1 and -53.3 ps at SS, TT and FF on 3, 30 and 363
+  endpoints (run R), worst at FF into descriptor store 2's write data.
+  Repair at the clock stage on estimates, a routed hold ECO and repair on
+  global-route parasitics have been tried.
+- Top clock: insertion 638.6 ps at SS (run R), set by descriptor stores 2
+  and 3, whose quarter net is routed 40 um round the crowded band above
+  the stores; the clock ECO only adds delay, so it pads every other branch
+  up to them. The gate outputs spread 34.7 ps at SS (29.1 at TT, 26.2 at
+  FF), the gates of the quarter west of the centre landing about 30 ps
+  after the rest. The core skew is within 100 ps at every corner since the
+  routed clock ECO. Five trunk designs and the ECO are recorded in
+  `runs/`.
+- Top electrical: 1,750 pins slew over 320 ps and 9 pins carry more than
+  46.08 fF at SS (run R), on routed wires longer than estimated, among
+  them the scan inputs and the context store's read data.
 - Three top-level mutants survive, each invisible at the ports and
   registers at the specified clocks: APB write-data bit 10 toggling after
   capture (the core side copies the word within 5 ns), a redundant idle
   term of the frame builder, and bit 30 of a command counter (2^30 commands
   away). The surviving control mutant (port 0's descriptor engine with
-  `desc_req` inverted at its load step) is equivalent at the ports, shown
-  by a trace and a proof ([mutant 102](runs/mutant_102.rst)).
+  `desc_req` inverted at its load step, numbered 104 since the third RTL
+  change) is equivalent at the ports, shown by a trace and a proof
+  ([mutant 102](runs/mutant_102.rst)).
 - Four partition mutants survive, none traced to a proof: the offset of
   `RX_BEATS_HI` with bit 1 inverted (an unaligned offset, so the read
   returns 0, which is also the true value below 2^32 beats), a term of the
@@ -136,16 +116,24 @@ judges it:
   the control mutant that loads the `TX_BEATS_HI` snapshot on every read
   instead of on the `TX_BEATS_LO` read, which shows only when the low word
   carries between the two reads. The bench reaches neither counter range.
-- At release 1.0 the bench reads back descriptor words of store 2 only, so
-  a fault in the read path of any other store goes unseen there. Since the
-  release, `test=regs` reads back all eight stores and `test=core_reset`
-  checks the descriptors of all eight after the reset.
+- A port whose link clock stops while its link reset is released keeps its
+  gate open, since its link side never reports idle (design review R8-1).
+  The bench runs every link clock, so this is not tested.
+- The RTL's allocation checks in `tgx_ctx` (one request, one grant or
+  cancel) are immediate assertions, which the sign-off command's Verilator
+  bench does not compile. All twelve bench runs pass with them compiled in
+  (Verilator `--assert`, run by hand on the final bench), a run that is
+  not part of CI.
+- The top holds about 29,000 logic cells against the 16,000 first
+  estimated. Most of the excess is some 4,000 boundary flops that register
+  the 85- to 128-bit payloads beside each partition, and the design plan
+  takes the measured size (Floorplan).
 
 ## After release 1.0
 
-The main branch has moved on from the release by one RTL step and four
-changes of the core clock, none yet rebuilt by `make signoff` from a clean
-checkout. Commit `593cd32` registers the register answers once per half of
+Between the release and run S the main branch moved on by one RTL step
+and four changes of the core clock, which run S is the first to build from
+an empty build folder. Commit `593cd32` registers the register answers once per half of
 the row and picks the mismatch log's record with a one-hot select, the two
 cones that release 1.0 still carried across the row in one cycle (design
 review R7). Store and partition register accesses take 7 core cycles
@@ -163,8 +151,8 @@ repair sees the partitions' pins
 arrival on the extracted first route, pads each branch and each leaf
 buffer up to the latest sink that no pad can move, puts the pads into the
 global-routed database and routes it again
-([routed clock ECO](runs/top_clock_eco.rst)). The partition signs off
-again at `40af13e` (SIGNOFF PASS), whose bench reads back all eight
+([routed clock ECO](runs/top_clock_eco.rst)). The partition signed off
+at `40af13e` (SIGNOFF PASS) at depth 23, whose bench reads back all eight
 descriptor stores. The top's figures, `runs/signoff.csv` and
 `signoff/pending` come from run R, whose top takes run J's global route
 (built from synthesis at `acda405` on the release build's partition
@@ -219,6 +207,7 @@ SIGNOFF PASS.
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make scan-shift-port`, `make scan-shift-top` | shift simulation through every chain of the final netlists (Verilator) |
 | `make flat-timing`, `make trunk-report`, `make ir-sum` | flat timing across the hierarchy, the core clock trunk report and the summed IR drop, from both levels' sign-off runs |
+| `make eco-port`, `make eco-top` | one repair round on a level's placed database, written to `build/LEVEL/eco/eco.odb`, outside `make signoff` and CI; `make eco-port` runs at `9c22f3b` on run S's placed partition (hold from +7.4 to +10.0 ps with estimated wires), and `make eco-top` was not run on run S |
 | `make check-own`, `make check-own-selftest`, `make scan-shift-selftest`, `make hierarchy-selftest`, `make check-floorplan-selftest` | the reset simulation in Icarus, the Vt mix and the gated flops, and the refusal of each check's bad case in `tests/cases/` |
 
 `build/` holds every database and report and is never committed. Each
