@@ -19,13 +19,23 @@ for {set port 0} {$port < 8} {incr port} {
   lappend clocks link$port
 }
 
-# mean_clock_arrival gives 0 for a clock without a tree or without
-# registers, so only a positive value counts as read.
+# The link clocks have no register at the top, since their flops sit in the
+# partitions, whose pins are not counted. at_mean_arrival then gives only
+# '-clock CLOCK' and the SDC's delays count from the clock edge at the port,
+# so their figure is 0. Any other clock must give a positive mean.
 set lines {}
 set errors {}
 foreach clock $clocks {
   if {[get_clocks -quiet $clock] eq ""} {
     lappend errors "ERROR clock $clock is not defined"
+    continue
+  }
+  if {[catch {at_mean_arrival $clock} words]} {
+    lappend errors "ERROR clock $clock: $words"
+    continue
+  }
+  if {[llength $words] == 2} {
+    lappend lines [format "MEAN_ARRIVAL %s %.4f" $clock 0.0]
     continue
   }
   if {[catch {mean_clock_arrival $clock} arrival]} {
