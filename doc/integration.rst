@@ -251,18 +251,40 @@ rewritten as follows:
   that clock, including the ``-min 0`` delays and the 0 of the reset inputs.
 
 The SDC's delays are in ps and the table below is in ns, so a mean arrival
-of t ns on ``link0`` turns the ``-max 1600`` of drive port 0's inputs into
-``-max`` 1600 + 1000 t and their ``-min 0`` into ``-min`` 1000 t.
+of t ns on ``apb`` turns the ``-max 5000`` of the register port's inputs
+into ``-max`` 5000 + 1000 t and their ``-min 0`` into ``-min`` 1000 t.
 Sign-off counts from the register nearest the mean and the rewrite from the
 mean itself, so the two differ by that register's offset from the mean.
 
-The mean arrival of each clock at each corner, in func mode, is measured
-on the layout that the hand-off views come from. Each corner is one OpenROAD run of ``scripts/mean_arrival.tcl`` on the top's
+The table gives the mean arrival at the block's registers in func mode, in
+ns, from run S's layout, which the hand-off views come from. The link
+clocks clock no register of the top, since their flops are in the
+partitions, so ``at_mean_arrival`` returns ``-clock linkN`` alone and their
+delays count from the clock edge at the port.
+
+=======  ======  ======  ======
+Clock    SS      TT      FF
+=======  ======  ======  ======
+core     0.6035  0.4615  0.3795
+apb      0.1645  0.1197  0.0948
+link0    0.0000  0.0000  0.0000
+link1    0.0000  0.0000  0.0000
+link2    0.0000  0.0000  0.0000
+link3    0.0000  0.0000  0.0000
+link4    0.0000  0.0000  0.0000
+link5    0.0000  0.0000  0.0000
+link6    0.0000  0.0000  0.0000
+link7    0.0000  0.0000  0.0000
+=======  ======  ======  ======
+
+
+Each column is one OpenROAD run of ``scripts/mean_arrival.tcl`` on the top's
 final database, with the corner's SPEF from the hand-off views and the
 corner's Liberty files in ``LIB_FILES`` (the list that ``make handoff`` uses,
 from the flow's ``CORNER`` WC, TC and BC for SS, TT and FF). The script
 sources the func SDC, prints one line ``MEAN_ARRIVAL <clock> <ns>`` for
-each clock and exits non-zero when a clock is missing or has no arrival. For
+each clock, 0 for a clock with no register at the top, and exits non-zero
+when a clock is missing or a clock with registers has no arrival. For
 SS::
 
     LIB_FILES=$(make --no-print-directory -f $FLOW_HOME/Makefile \

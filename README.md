@@ -17,14 +17,18 @@ built from an empty build folder at commit `094a11f`, whose RTL withdraws a
 waiting tag request at a stop, checks the frames that reach a stopped
 port and gives the receive hold buffer its planned 16 entries. The steps
 of `make signoff` ran one by one with the threads pinned as the Makefile
-sets them. The partition is routed and judged: SIGNOFF OPEN, with 26
-checks passed and slew at FF on one net open
-([run S](runs/stop_cancel_build.rst)). The top of run S was still in
-detailed routing at this commit, so the top's figures below are those of
-run R, which was built on the RTL before `094a11f` (After release 1.0).
-Each miss is listed below with its best figure and what limits it, and
-stands in `signoff/pending`. The release bars (`signoff run
-signoff/NAME.toml --release`) have not been run, because items are open.
+sets them, and the sign-off command judged both levels on the same RTL and
+flow with the bench's new tests ([run S](runs/stop_cancel_build.rst)).
+The partition gives SIGNOFF OPEN, with 26 checks passed and slew at FF on
+one net open. The top's whole run gives SIGNOFF FAIL on the clock pin
+slew of one apb pin, the one miss that was not yet listed in
+`signoff/pending` (it is now), with slack, electrical and the partition's
+level open. Routing, the DRC deck, LVS,
+static IR drop, equivalence, gate-level simulation, clock-domain
+crossings, mutants and coverage pass at both levels. Each miss is listed
+below with its best figure and what limits it, and stands in
+`signoff/pending`. The release bars (`signoff run signoff/NAME.toml
+--release`) have not been run, because items are open.
 
 Release 1.0 (commit `3738955`) is the first layout built by one `make
 signoff` from a clean checkout ([release build](runs/release_build.rst)).
@@ -38,40 +42,37 @@ handoff` rebuilds them from the layout.
 
 ## Targets and results
 
-The partition's figures come from run S (the layout of `094a11f`, judged
-at the commit that added the bench's new tests), with `HOLD_DEPTH = 16`.
-The top's figures come from run R (the RTL before `094a11f`), and those
-that need both levels come from the release build, as the Run column says.
-Timing, electrical and drop figures are sign-off's own, on the routed and
-extracted layouts. The clock figures come from the project's trunk report
-on the same layouts.
+Each figure comes from run S, the layout of `094a11f`, with `HOLD_DEPTH =
+16`. Timing, electrical and drop figures are sign-off's own, on the routed
+and extracted layouts. The clock figures come from the project's trunk
+report on the same layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup at SS, partition | 0 ps (1.25 ns period) | +93.2 ps (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Core clock, setup at SS, top | 0 ps (1.25 ns period) | -105.4 ps on 81 endpoints (sign-off) | [run S](runs/stop_cancel_build.rst) |
 | Hold at SS, TT and FF, partition | 0 ps | +14.8, +8.0 and +3.4 ps (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Hold at SS, TT and FF, top | 0 ps | -22.2, -55.1 and -89.8 ps (sign-off), 10, 125 and 390 endpoints | [run S](runs/stop_cancel_build.rst) |
+| Setup and hold, flat across the hierarchy | 0 ps | setup -105.4 ps at SS, hold -33.8, -55.1 and -89.8 ps at SS, TT and FF (func and shift) | `make flat-timing` |
 | Slew and load, partition | Liberty, 320 ps | 14 pins at 327.2 ps at FF, on one net; none at SS and TT | [run S](runs/stop_cancel_build.rst) |
-| Static IR drop, partition | 0.5% | 0.033% on VDD, 0.030% on VSS (its pins as ideal supplies) | [run S](runs/stop_cancel_build.rst) |
-| Partition size | about 24,000 cells | 21,622 logic cells, 26,399 placed (sign-off) | [run S](runs/stop_cancel_build.rst) |
-| Partition utilization | 58% | 53.9% routed, in the outline fixed at RTL freeze | floorplan check of run S's routed partition |
-| Scan chains of the partition, shift simulation | every chain, every scan flop | 2 chains, 4,761 of 4,761 flops (routed) | `make scan-shift-port` on run S |
+| Slew and load, top | Liberty, 320 ps | 1,703 pins over 320 ps and 13 over the load limit at SS | [run S](runs/stop_cancel_build.rst) |
+| Clock pin slew at TT, top | 60 ps | 93.0 ps on one pin of the apb tree, every other within | [run S](runs/stop_cancel_build.rst) |
 | Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench run `test=workload`, in every sign-off run |
-| Mutants, top and partition | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at each level | in CI |
-| Coverage, lines and branches | 90% | top 99.6% and 99.0%, partition 99.6% and 99.2% | in CI |
-| Core clock, setup at SS, top | 0 ps (1.25 ns period) | -120.4 ps on 76 endpoints (sign-off) | run R, [routed clock ECO](runs/top_clock_eco.rst) |
-| Hold at SS, TT and FF, top | 0 ps | -24.3, -20.1 and -53.3 ps (sign-off), 3, 30 and 363 endpoints | run R |
-| Slew and load, top | Liberty, 320 ps | 1,750 pins over 320 ps and 9 over the load limit at SS | run R |
-| Setup and hold, flat across the hierarchy | 0 ps | setup -120.4 ps at SS, hold -53.3 ps at FF | run R, `make flat-timing` |
-| Core insertion and skew, partitions included | 600 ps, 100 ps | 638.6 ps and 49.5 ps at SS, skew 65.3 ps at TT and 77.5 ps at FF | run R, `make trunk-report` |
-| Regional gate outputs, spread | 30 ps | 34.7 ps at SS, 29.1 ps at TT, 26.2 ps at FF | run R, `make trunk-report` |
-| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.40%, summed 1.43% on VDD | run R, `make ir-sum` |
-| Top size | about 16,000 cells | 28,883 logic cells, 47,046 placed and routed (sign-off) | [release build](runs/release_build.rst) |
-| Channels between partitions | at most 12 um | 10.368 um (routed top) | floorplan check of the release build's top |
-| Link insertion and skew | 350 ps, 80 ps | at most 183.2 ps, skew 28.6 ps in every copy at SS | release build, `make trunk-report` |
-| Gated core flops | at least 85% | 86.06% (run S's routed partition and placed top) | run S, `make check-gating` |
-| SLVT cells | at most 35% | 0.16% overall (run S's routed partition and placed top) | run S, `make check-vt` |
-| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples | RTL of `094a11f`, `make check-resets-x` |
-| Scan chains of the top, shift simulation | every chain, every scan flop | 18 chains, 49,694 of 49,694 (routed) | release build, `make scan-shift-top` |
+| Partition size | about 24,000 cells | 21,622 logic cells, 26,399 placed (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Top size | about 16,000 cells | 29,073 logic cells, 45,318 placed and routed (sign-off); 202,049 logic cells over both levels | [run S](runs/stop_cancel_build.rst) |
+| Partition utilization | 58% | 53.9% routed, in the outline fixed at RTL freeze | floorplan check of the routed partition |
+| Channels between partitions | at most 12 um | 10.368 um (routed top) | floorplan check of the routed top |
+| Core insertion and skew, partitions included | 600 ps, 100 ps | 622.9 ps at SS (505.9 at TT, 439.5 at FF), skew 76.7, 88.6 and 95.9 ps at SS, TT and FF | `make trunk-report` |
+| Regional gate outputs, spread | 30 ps | 20.8 ps at SS, 19.1 ps at TT, 18.3 ps at FF | `make trunk-report` |
+| Link insertion and skew | 350 ps, 80 ps | at most 123.4 ps, skew at most 14.0 ps in every copy at SS | `make trunk-report` |
+| Static IR drop, partition | 0.5% | 0.033% on VDD, 0.030% on VSS (its pins as ideal supplies) | [run S](runs/stop_cancel_build.rst) |
+| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.45% on VDD and 1.20% on VSS (sign-off), summed 1.48% and 1.23% | `make ir-sum` |
+| Gated core flops | at least 85% | 86.06% on the routed layouts | `make check-gating` |
+| SLVT cells | at most 35% | 0.23% overall on the routed layouts | `make check-vt` |
+| No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples | `make check-resets-x` |
+| Scan chains, shift simulation | every chain, every scan flop | partition: 2 chains, 4,761 of 4,761 flops; top: 18 chains, 45,784 of 45,784 (both routed) | `make scan-shift-port`, `make scan-shift-top` |
+| Mutants, top and partition | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at each level | in every sign-off run and in CI |
+| Coverage, lines and branches | 90% | top 99.6% and 99.0%, partition 99.6% and 99.2% | in every sign-off run and in CI |
 
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
@@ -81,26 +82,27 @@ judges it:
   wire sets most of it, so a stronger driver does not reach the limit; the
   net has to be split, by a routing ECO or a slew margin in the repair
   after the tree with both levels rebuilt.
-- Top setup: -120.4 ps at SS on 76 endpoints (run R). The worst path,
-  from the context store's access register into its write data, loses
-  0.28 ns behind a long routed wire at the centre, and 25.7 ps of useful
-  skew to the clock ECO, which padded its launching leaf. Two RTL steps and
-  setup repair on global-route parasitics came before.
-- Top hold: -24.3, -20.1 and -53.3 ps at SS, TT and FF on 3, 30 and 363
-  endpoints (run R), worst at FF into descriptor store 2's write data.
-  Repair at the clock stage on estimates, a routed hold ECO and repair on
-  global-route parasitics have been tried.
-- Top clock: insertion 638.6 ps at SS (run R), set by descriptor stores 2
-  and 3, whose quarter net is routed 40 um round the crowded band above
-  the stores; the clock ECO only adds delay, so it pads every other branch
-  up to them. The gate outputs spread 34.7 ps at SS (29.1 at TT, 26.2 at
-  FF), the gates of the quarter west of the centre landing about 30 ps
-  after the rest. The core skew is within 100 ps at every corner since the
-  routed clock ECO. Five trunk designs and the ECO are recorded in
-  `runs/`.
-- Top electrical: 1,750 pins slew over 320 ps and 9 pins carry more than
-  46.08 fF at SS (run R), on routed wires longer than estimated, among
-  them the scan inputs and the context store's read data.
+- Top setup: -105.4 ps at SS on 81 endpoints (-3.49 ns in all), worst from
+  a port's lookup request register into the context arbiter's tag register
+  at the centre (run R: -120.4 ps). Two RTL steps and setup repair on
+  global-route parasitics came before; repair at global route met setup
+  there (+0.85 ps), and routed wires at the centre take it back.
+- Top hold: -22.2, -55.1 and -89.8 ps at SS, TT and FF on 10, 125 and 390
+  endpoints, worst at TT and FF from the register staging into descriptor
+  store 3's write data (run R: -24.3, -20.1 and -53.3 ps). Repair at the
+  clock stage on estimates, a routed hold ECO and repair on global-route
+  parasitics have been tried.
+- Top clock: insertion 622.9 ps at SS against 600 (505.9 at TT and 439.5 at FF), latest at descriptor store sinks, with every group's mean between 584.7 and 608.4 ps at SS. The skew is within 100 ps and the gate outputs within 30 ps at every corner. The clock ECO only adds delay, so it pads every
+  branch up to the latest sink that no pad can move, the descriptor stores'
+  (663.4 ps at the ECO's first route). Five trunk designs and the ECO are
+  recorded in `runs/`.
+- Top clock pin slew: one pin at 93.0 ps at TT against 60 ps, the first
+  stage of the apb reset synchronizer, which stands by its reset pin at the
+  west edge on a leaf whose buffer and other sinks lie about 115 um east.
+  Every other clock pin is within the limit.
+- Top electrical: 1,703 pins slew over 320 ps and 13 pins carry more than
+  46.08 fF at SS, on routed wires longer than estimated, among them the
+  scan inputs and the context store's read data (run R: 1,750 and 9).
 - Three top-level mutants survive, each invisible at the ports and
   registers at the specified clocks: APB write-data bit 10 toggling after
   capture (the core side copies the word within 5 ns), a redundant idle
@@ -153,24 +155,24 @@ buffer up to the latest sink that no pad can move, puts the pads into the
 global-routed database and routes it again
 ([routed clock ECO](runs/top_clock_eco.rst)). The partition signed off
 at `40af13e` (SIGNOFF PASS) at depth 23, whose bench reads back all eight
-descriptor stores. The top's figures, `runs/signoff.csv` and
-`signoff/pending` come from run R, whose top takes run J's global route
-(built from synthesis at `acda405` on the release build's partition
-layout), is routed with the clock ECO at `ca2bdb0` and was signed off in
-one whole run (SIGNOFF OPEN on slack and electrical):
+descriptor stores. Run R's top takes run J's global route (built from
+synthesis at `acda405` on the release build's partition layout), is routed
+with the clock ECO at `ca2bdb0` and was signed off in one whole run
+(SIGNOFF OPEN on slack and electrical). Run S builds the same flow on the
+RTL of `094a11f` from synthesis on, at both levels:
 
-| Figure | Release 1.0 | Run H (`6c41e40`) | Run J (`acda405`) | Run R (`ca2bdb0`) |
-|---|---|---|---|---|
-| Setup at SS, endpoints | -141.8 ps, 67 | -124.0 ps, 104 | -103.0 ps, 89 | -120.4 ps, 76 |
-| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -103.2, -83.8, -73.9 ps | -31.6, -63.7, -94.5 ps | -24.3, -20.1, -53.3 ps |
-| Slew and load, pins over at SS | 2,237 and 24 | 1,774 and 28 | 1,700 and 11 | 1,750 and 9 |
-| Clock pin slew at TT (limit 60 ps) | 150.1 ps | 261.8 ps | 34.5 ps | within (clocks group passes) |
-| Skew at the port registers (limit 62.5 ps) | within | 91.2 ps | 6.7 ps | within (clocks group passes) |
-| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.47%, 1.50% | 1.37%, 1.40% | 1.40%, 1.43% |
-| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 24.5 ps | 33.5 ps | 34.7 ps (29.1 at TT, 26.2 at FF) |
-| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 713.3, 214.5 ps | 637.9, 137.7 ps | 638.6, 49.5 ps |
-| Trunk report: skew at TT, FF | 240.3, 245.8 ps | 170.0, 144.8 ps | 133.6, 134.0 ps | 65.3, 77.5 ps |
-| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -195.0 and -79.6 ps | -103.0 and -94.5 ps | -120.4 and -53.3 ps |
+| Figure | Release 1.0 | Run H (`6c41e40`) | Run J (`acda405`) | Run R (`ca2bdb0`) | Run S (`094a11f`) |
+|---|---|---|---|---|---|
+| Setup at SS, endpoints | -141.8 ps, 67 | -124.0 ps, 104 | -103.0 ps, 89 | -120.4 ps, 76 | -105.4 ps, 81 |
+| Hold at SS, TT, FF | -121.7, -173.6, -205.5 ps | -103.2, -83.8, -73.9 ps | -31.6, -63.7, -94.5 ps | -24.3, -20.1, -53.3 ps | -22.2, -55.1, -89.8 ps |
+| Slew and load, pins over at SS | 2,237 and 24 | 1,774 and 28 | 1,700 and 11 | 1,750 and 9 | 1,703 and 13 |
+| Clock pin slew at TT (limit 60 ps) | 150.1 ps | 261.8 ps | 34.5 ps | within (clocks group passes) | 93.0 ps on one apb pin |
+| Skew at the port registers (limit 62.5 ps) | within | 91.2 ps | 6.7 ps | within (clocks group passes) | within |
+| Static drop on VDD at the top (share 1.5%), summed | 1.42%, 1.45% | 1.47%, 1.50% | 1.37%, 1.40% | 1.40%, 1.43% | 1.45%, 1.48% |
+| Trunk report at SS: gate output spread (limit 30 ps) | 56.7 ps | 24.5 ps | 33.5 ps | 34.7 ps (29.1 at TT, 26.2 at FF) | 20.8 ps (19.1 at TT, 18.3 at FF) |
+| Trunk report at SS: insertion, skew | 759.6, 233.3 ps | 713.3, 214.5 ps | 637.9, 137.7 ps | 638.6, 49.5 ps | 622.9, 76.7 ps |
+| Trunk report: skew at TT, FF | 240.3, 245.8 ps | 170.0, 144.8 ps | 133.6, 134.0 ps | 65.3, 77.5 ps | 88.6, 95.9 ps |
+| Flat timing, setup at SS and hold at FF | -141.8 and -205.5 ps | -195.0 and -79.6 ps | -103.0 and -94.5 ps | -120.4 and -53.3 ps | -105.4 and -89.8 ps |
 
 In run R the core skew is within its 100 ps limit at every corner, and
 routing, DRC and LVS pass. The ECO pads every branch up to the latest
@@ -188,6 +190,14 @@ rule on the stores' quarter nets (run L), the descriptor stores' tree on a
 row between the SRAMs (run P) and the clock ECO rerouted in the router's
 own session (run Q, which broke routing, DRC and LVS) were tried and
 dropped.
+
+In run S the gate outputs come within 30 ps at every corner and the core
+skew stays within 100 ps, while the insertion at SS falls to 622.9 ps. The
+ECO's target on its own extraction of the first route was 663.4 ps; the
+difference from sign-off's extraction of the second route has not been
+traced. Hold at TT
+and FF is worse than in run R, whose global route came from run J's
+placement, and one apb clock pin is new over the clock slew limit.
 
 ## Using it
 
