@@ -359,3 +359,13 @@ taps aside.
      - 
      - 0 router, 0 deck
      - 3,802
+   * - `stop_cancel_build <stop_cancel_build.rst>`_
+     - 094a11f
+     - top
+     - run S, the same flow as run R from synthesis on the new RTL and partition, first route, clock ECO (711 pads), second route, whole sign-off run recorded (SIGNOFF FAIL on one apb clock pin's slew, now listed; gate outputs within 30 ps and skew within 100 ps at every corner, insertion 622.9 ps)
+     - -105.4
+     - -3,491
+     - -89.8 (FF), -22.2 (SS)
+     - 206 (global route)
+     - 0 router, 0 deck
+     - 6,338
