@@ -395,7 +395,8 @@ then hang off a flop of their own instead of a port compare shared across
 the row (the compare missed setup by 47.1 ps at SS on the first routed top).
 The gate hold on the SRAM stage (``sram_valid`` for ``sram_port``) opens
 the edge that loads a port's return register, and the same 16 flops hold the
-gate open for the edge after, which clears it.
+gate open for the edge after, which clears it. The cancel's 8 flops in the
+same stage hold the gate in the same way.
 
 Allocation follows the same path: the port's ``tag_req`` with its context,
 the top input register, and the arbiter. In the arbiter cycle that takes an
@@ -682,13 +683,13 @@ partition (``u_gate_port0`` to ``u_gate_port7``), one for the eight
 descriptor stores (``u_gate_desc``) and one for the log store
 (``u_gate_log``). Each port's gate also clocks the top's return registers
 of that port, which stand beside the partition in the clock channel: the
-context and grant return of ``tgx_ctx`` (128 flops, since 11 of the 128 data
-bits are reserved and always 0), the descriptor return
+context, grant and cancel return of ``tgx_ctx`` (129 flops, since 11 of the
+128 data bits are reserved and always 0), the descriptor return
 register of ``tgx_desc_store`` (129), ``tag_free_ack`` and ``log_ack``. The
 rest of the tag-context store, the tag pool, the registers, the request
-capture registers and the gate control stay on the ungated trunk. At
-synthesis each partition holds 4,506 core flops and the top 7,583, of which
-2,072 are on the port gates, so 87.37% of the core flops are gated
+capture registers and the gate control stay on the ungated trunk. On the
+routed layouts each partition holds 3,998 core flops and the top 7,598, of
+which 2,080 are on the port gates, so 86.06% of the core flops are gated
 (``make check-gating``). The registered register paths (read data beside
 each descriptor store, a second context read data register, the request
 copies, the per-port return decode, the half answer registers and the
@@ -778,7 +779,7 @@ placer leaves room for it:
 - the ungated top takes its own branch from the pin's buffer, rooted just
   above the keep-out, and the tree builder grows its tree and the trees of
   the ports' return registers, but never touches the trunk;
-- each port's 259 return registers are placed in rows under their
+- each port's 260 return registers are placed in rows under their
   partition and fixed, so that the port gate's tree stays local;
 - the context store's clock pin is taken off the ungated net before the tree
   is built and hung on the nearest leaf buffer of the ungated tree.
