@@ -209,7 +209,7 @@ SIGNOFF PASS.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the test command, 8 to 12 minutes from a clean checkout on 15 cores): `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run signoff/NAME.toml --early` at both levels |
-| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (about three hours at release 1.0, before the top was routed twice; outside CI) |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (run S's steps took about six hours on 15 cores, 137 minutes of it in the top's two detailed routes; outside CI) |
 | `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top builds the partition and its views first) |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
