@@ -47,43 +47,45 @@ of the top (design plan, Regional clock gates and the trunk). Over every
 core flop and SRAM clock pin, insertion from the pin is limited to 600 ps
 and skew to 100 ps, and the ten gate outputs to 30 ps of spread.
 
-The routed top misses all three limits at SS and at TT (insertion 628.3 ps),
-and the skew and spread limits at FF. The core clock trunk report of the release build (``make
-trunk-report``) gives, in func mode and the same in shift:
+The routed top misses only the insertion limit at SS, and it meets all three
+limits at TT (insertion 505.9 ps) and at FF. The core clock trunk report of
+run S (``make trunk-report``) gives, in func mode and the same in shift:
 
 ===================================  ==============  ===================  ===================
 Figure                               Limit           SS                   FF
 ===================================  ==============  ===================  ===================
-insertion, latest sink               600 ps          759.6 ps, estimate   554.0 ps, estimate
-skew over every sink                 100 ps          233.3 ps, estimate   245.8 ps, estimate
-spread of the gate outputs           30 ps           56.7 ps              50.7 ps
-spread of the gate inputs            20 ps (budget)  51.5 ps              47.8 ps
-partition sinks, mean of each copy                   634.5 to 690.1 ps    424.3 to 470.6 ps
-of which the partition's own tree                    174.4 ps             106.7 ps
-skew inside each copy                                25.2 to 50.6 ps      18.6 to 33.2 ps
+insertion, latest sink               600 ps          622.9 ps, estimate   439.5 ps, estimate
+skew over every sink                 100 ps          76.7 ps, estimate    95.9 ps, estimate
+spread of the gate outputs           30 ps           20.8 ps              18.3 ps
+spread of the gate inputs            20 ps (budget)  17.8 ps              16.7 ps
+partition sinks, mean of each copy                   583.2 to 601.1 ps    365.3 to 374.4 ps
+of which the partition's own tree                    165.5 ps             99.2 ps
+skew inside each copy                                26.0 to 41.3 ps      19.7 to 25.8 ps
 ===================================  ==============  ===================  ===================
 
 The partition's share is its tree's mean arrival from its own pin, as its
 timing view records it. The latest sinks are the descriptor stores' SRAM
 clock pins, loaded as the SRAM's typical-only view gives them, which makes
 insertion and skew estimates. Most of the skew is the ungated top's own tree,
-whose sinks span 526.3 to 734.0 ps at SS. The context store's clock pin,
-hung on a leaf of that tree, lands at 735.4 ps, and each partition's 259
-return registers at the top lie within 5.2 to 9.4 ps of each other, and
-their mean is 2.9 to 34.5 ps ahead of the mean of the partition's own
+whose sinks span 546.1 to 619.8 ps at SS. The context store's clock pin,
+hung on a leaf of that tree, lands at 594.8 ps, and each partition's 260
+return registers at the top lie within 4.4 to 27.7 ps of each other, and
+their mean is 3.4 to 24.1 ps behind the mean of the partition's own
 sinks.
 
 Each ``p<N>_link_clk`` (250 MHz, 100 MHz in shift) enters at the centre of
 its partition and goes straight into the port's own link tree there, with
 limits of 350 ps insertion and 80 ps skew. The partition's timing view
-gives a mean arrival of 145.2 ps at SS, and the trunk report of the release
-build reads at most 183.2 ps of insertion and 28.6 ps of skew at SS in
-every copy, both within the limits.
+gives a mean arrival of 108.3 ps at SS, and the trunk report of run S
+reads at most 123.4 ps of insertion and 14.0 ps of skew at SS in every
+copy, both within the limits.
 
 ``clk_apb`` (100 MHz) enters on the west edge and clocks the 98 flops of the
 apb domain. It has no insertion or skew limit, and its ports are timed from
-the mean arrival at its registers. No routed figure is recorded for its
-tree, which spread by 113 ps at global route (top route run).
+the mean arrival at its registers. In run S its 87 port registers lie
+within 24.0 ps of their mean arrival at SS, and one clock pin, at the first
+stage of the apb reset synchronizer, has 93.0 ps of slew at TT against the
+60 ps limit. At global route the tree spread by 113 ps (top route run).
 
 Boundary conditions
 -------------------
@@ -138,15 +140,15 @@ Test
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and stays in one clock
 domain, with no lockup latch. The shift simulation of the routed netlists
-(``make scan-shift-top`` and ``make scan-shift-port``, release build)
-passes all 18 chains, 49,694 scan flops, each on exactly one chain.
+(``make scan-shift-top`` and ``make scan-shift-port``, run S) passes
+all 18 chains, 45,784 scan flops, each on exactly one chain.
 
 ==============  =========================================  ======
 Chain           Clock                                      Flops
 ==============  =========================================  ======
-2N, N = 0 to 7  core, through port N's gate                4,506
+2N, N = 0 to 7  core, through port N's gate                3,998
 2N + 1          ``p<N>_link_clk``                          763
-16              core, the top's ungated and gated sinks    7,444
+16              core, the top's ungated and gated sinks    7,598
 17              ``clk_apb``                                98
 ==============  =========================================  ======
 
@@ -178,11 +180,12 @@ must be analysed again.
 
 The 2% static drop limit is shared as 1.5% at the top and 0.5% inside each
 partition, with each SRAM counted at 1.5 mW, a budget value rather than a
-measured one. Sign-off of the release build gives 1.42% on VDD and 1.12%
-on VSS at the top and 0.029% and 0.047% in the partition, on its pins with
-ideal supplies, so both levels sum to 1.45% and 1.17% (``make ir-sum``).
-The top draws 45.7 mW at TT in the bench's workload run, 33.5 mW of it in
-the ten SRAMs by their typical-only view, and each partition 1.9 mW.
+measured one. Sign-off of run S gives 1.45% on VDD and 1.20% on VSS at
+the top and 0.033% and 0.030% in the partition, on its pins with ideal
+supplies, so both levels sum to 1.48% and 1.23% (``make ir-sum``). The top
+draws 47.0 mW at TT in the bench's workload run, 32.4 mW of it in the
+macros, which are the eight partitions at 1.7 mW each and the ten SRAMs by
+their typical-only view and their 1.5 mW budget.
 Dynamic drop has not been analysed.
 
 Hand-off views
@@ -190,10 +193,10 @@ Hand-off views
 
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 top. Each Liberty gives the insertion from each clock pin as clock tree
-arcs, and the chip adds its own latency up to the pin. The views of release
-1.0 come from the layout of the release build. They are not kept in the
-repository, and ``make handoff`` rebuilds both levels and writes them in
-about three hours (the release build took 195 minutes on 15 cores).
+arcs, and the chip adds its own latency up to the pin. The current views
+come from the layout of run S. They are not kept in the repository, and
+``make handoff`` rebuilds both levels and writes them, which took about
+five hours in run S on 15 cores.
 
 ===========  ================================================  ==================================================
 View         Files                                             Contents
@@ -208,7 +211,7 @@ constraints  ``weta_tgx.func.sdc``, ``weta_tgx.shift.sdc``     the block's own, 
 ===========  ================================================  ==================================================
 
 The views describe a block that is not signed off. Its setup misses by
-141.8 ps at SS and its hold by 205.5 ps at FF (release build). The SRAM
+105.4 ps at SS and its hold by 89.8 ps at FF (run S). The SRAM
 (``fakeram_256x128``) has one timing view in the kit, typical at 0.7 V and
 25 C. Every corner uses it, with its cell delays derated by 10% each way.
 Every figure at SS or FF with an SRAM on its path is therefore an estimate,
@@ -229,7 +232,7 @@ The views do not model:
 - Any mode but func. ``test_mode`` and ``scan_en`` have a capacitance and no
   arc, and shift is described only by its SDC.
 - Input slew. Written without a driving cell, the Liberty has single-valued
-  setup and hold constraints. Outputs are tables over 5.76 to 368.64 fF.
+  setup and hold constraints. Outputs are tables of the output load.
 - The partitions' insides. Netlist and SPEF stop at each partition's
   boundary, and the partition's own are not handed off, although gate-level
   simulation and flat timing of the whole block need them.
@@ -301,6 +304,8 @@ measured.
 Runs
 ----
 
+- run S: "Run S: both levels rebuilt with the stop cancel and a 16-entry
+  hold buffer", commit ``094a11f``
 - release build: "Release build from a clean checkout", commit ``172551e``
 - register paths: "Top: register paths after freeze, trunk stretches and a
   routed ECO", whole sign-off runs at ``063f4b1`` and ``172551e`` (run C)
