@@ -83,26 +83,31 @@ judges it:
   net has to be split, by a routing ECO or a slew margin in the repair
   after the tree with both levels rebuilt.
 - Top setup: -105.4 ps at SS on 81 endpoints (-3.49 ns in all), worst from
-  a port's lookup request register into the context arbiter's tag register
-  at the centre (run R: -120.4 ps). Two RTL steps and setup repair on
-  global-route parasitics came before; repair at global route met setup
-  there (+0.85 ps), and routed wires at the centre take it back.
+  port 0's lookup capture register into the context arbiter's tag register
+  (run R: -120.4 ps). Two RTL steps and setup repair on global-route
+  parasitics came before. Repair at global route met setup there
+  (+0.85 ps), and the routed layout loses it again; run S's paths have not
+  been traced.
 - Top hold: -22.2, -55.1 and -89.8 ps at SS, TT and FF on 10, 125 and 390
   endpoints, worst at TT and FF from the register staging into descriptor
   store 3's write data (run R: -24.3, -20.1 and -53.3 ps). Repair at the
   clock stage on estimates, a routed hold ECO and repair on global-route
   parasitics have been tried.
-- Top clock: insertion 622.9 ps at SS against 600 (505.9 at TT and 439.5 at FF), latest at descriptor store sinks, with every group's mean between 584.7 and 608.4 ps at SS. The skew is within 100 ps and the gate outputs within 30 ps at every corner. The clock ECO only adds delay, so it pads every
-  branch up to the latest sink that no pad can move, the descriptor stores'
-  (663.4 ps at the ECO's first route). Five trunk designs and the ECO are
+- Top clock: insertion 622.9 ps at SS against 600 (505.9 at TT and 439.5
+  at FF), latest at a descriptor store, with every group's mean between
+  584.7 and 608.4 ps at SS. The skew is within 100 ps and the gate outputs
+  within 30 ps at every corner. The clock ECO only adds delay, so it pads
+  every branch up to the latest sink that no pad can move, the descriptor
+  stores' (663.4 ps at the ECO's first route). Five trunk designs and the ECO are
   recorded in `runs/`.
 - Top clock pin slew: one pin at 93.0 ps at TT against 60 ps, the first
   stage of the apb reset synchronizer, which stands by its reset pin at the
   west edge on a leaf whose buffer and other sinks lie about 115 um east.
   Every other clock pin is within the limit.
 - Top electrical: 1,703 pins slew over 320 ps and 13 pins carry more than
-  46.08 fF at SS, on routed wires longer than estimated, among them the
-  scan inputs and the context store's read data (run R: 1,750 and 9).
+  46.08 fF at SS, on routed wires longer than estimated, the worst load on
+  the context store's read data copy for ports 0 to 3 (62.8 fF; run R:
+  1,750 and 9 pins).
 - Three top-level mutants survive, each invisible at the ports and
   registers at the specified clocks: APB write-data bit 10 toggling after
   capture (the core side copies the word within 5 ns), a redundant idle
