@@ -178,6 +178,12 @@ traced.
 Not run
 -------
 
+- A second whole sign-off run of the top with the clock pin miss listed.
+  It was started and was killed by the kernel for want of memory after
+  8 minutes, while flat timing, the trunk report and a CI trial ran beside
+  it, and there was no time to repeat it. The top's verdict is therefore
+  the recorded run's SIGNOFF FAIL.
+
 - A partition ECO for the slew at FF.
 - ``make signoff`` as one command: its steps ran one by one, in the order
   of their dependencies.
