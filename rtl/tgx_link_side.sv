@@ -126,7 +126,7 @@ module tgx_link_side
     if (link_reset)
       tx_in_frame <= 1'b0;
     else if (tx_valid & tx_ready)
-      tx_in_frame <= ~tx_eof;
+      tx_in_frame <= (tx_sof | tx_in_frame) & ~tx_eof;
   end
 
   // RECEIVE CAPTURE
@@ -160,11 +160,12 @@ module tgx_link_side
       rx_beat <= rx_sof_captured ? 6'd0 : rx_beat + 6'd1;
   end
 
+  // A beat outside any frame must leave the stream between frames.
   always_ff @(posedge clk_link) begin
     if (link_reset)
       rx_in_frame <= 1'b0;
     else if (rx_take)
-      rx_in_frame <= ~rx_eof_captured;
+      rx_in_frame <= (rx_sof_captured | rx_in_frame) & ~rx_eof_captured;
   end
 
   // RECEIVE READY

@@ -5,7 +5,7 @@ source $::env(TGX_BLOCK_DIR)/setup.tcl
 # and leaves every scan flop's SE on the port. It is lifted for one repair to
 # build a buffer tree, and the constraints read below set it again.
 unset_case_analysis [get_ports scan_en]
-repair_design
+repair_design -slew_margin $::env(SLEW_MARGIN)
 
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the port delays count from the registers' mean

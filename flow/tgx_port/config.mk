@@ -21,6 +21,10 @@ export PDN_TCL = $(TGX_BLOCK_DIR)/pdn.tcl
 
 # PLACEMENT
 export PLACE_DENSITY = 0.64
+# Repair of slew aims 20% under the limit, because routed wires are longer
+# than placement's estimate and a wide net can pass at placement and fail at
+# the fast corner once routed.
+export SLEW_MARGIN = 20
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(TGX_BLOCK_DIR)/place.tcl
 
 # CLOCK TREE

@@ -2,6 +2,31 @@ source $::env(TGX_BLOCK_DIR)/setup.tcl
 
 set block [ord::get_db_block]
 
+# SYNCHRONIZERS
+# Placement can leave a synchronizer's first stage by the pin that feeds it,
+# far from the second stage, and the tree builder then serves it from the
+# second stage's leaf over a long wire. Each first stage is moved onto its
+# second stage (named q) before the tree is built, so that the two share a
+# leaf and the wire between them stays short. Legalization after the tree
+# builder places it beside.
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match *_sync.stage1* $name]} {
+    continue
+  }
+  set second [$block findInst [regsub {_sync\.stage1} $name {_sync.q}]]
+  if {$second eq "NULL"} {
+    error "no second stage for $name"
+  }
+  $inst setLocation {*}[$second getLocation]
+  incr moved
+}
+if {$moved == 0} {
+  error "no synchronizer found"
+}
+utl::report "Moved $moved synchronizer first stages onto their second stages"
+
 # CONTEXT STORE CLOCK
 # The tree builder gives macros a tree of their own, clocked well ahead of
 # the registers. The context store's clock pin leaves the ungated net here
