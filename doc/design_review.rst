@@ -794,11 +794,13 @@ plan where it fell short of the design. No finding changed the RTL.
    * - R8-7
      - minor
      - The depth derivation used the lookup without contention. With all
-       eight ports waiting the lookup waits 25 core cycles, so 12 is not
-       the least depth at full rate.
-     - Plan corrected: 16 is the least depth under the worst contention,
-       and ``HOLD_DEPTH`` is 16.
-     - ``test=workload`` (1000 beats per 1000 link cycles)
+       eight ports waiting the lookup waits 25 core cycles.
+     - The case does not fail: depth 12 holds the 8 beats of the 25-cycle
+       wait, and the RX FIFO's entries add to it. The plan now derives the
+       depth at the worst contention. ``HOLD_DEPTH`` is 16.
+     - ``test=workload`` (1000 beats per 1000 link cycles); harness of one
+       partition at depth 12 (run record, Hold buffer sizing at first
+       synthesis)
    * - R8-8
      - serious
      - Depth 16 in the outline fixed for the depth-23 netlist leaves the

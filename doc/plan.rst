@@ -598,16 +598,15 @@ cover the lookup and the FIFO crossing while beats keep arriving.
 
 The hold buffer is sized from that wait. A read frame's header enters the
 core side about 3 core cycles after it leaves the RX FIFO's link end; the
-lookup takes 6 more, and the checker starts on the next cycle. In those 10
-core cycles (3.125 link cycles) at most 4 beats arrive, and the FIFO's own 8
-entries and the synchronizer latency add a further burst of up to 8, so a
-depth of 12 serves a lookup without contention. With all eight ports
-waiting, a lookup waits up to 15 arbiter cycles more. The wait is then 25
-core cycles (7.8 link cycles), in which at most 8 beats arrive, and with the
-burst of 8 the least depth that never lowers ``rx_ready`` at full rate is
-16. ``HOLD_DEPTH`` is 16, the planned depth. A harness of one partition
-peaked at 14 entries under the worst lookup contention (run record, Hold
-buffer sizing at first synthesis).
+lookup takes 6 more, and the checker starts on the next cycle. With all
+eight ports waiting, a lookup waits up to 15 arbiter cycles more. The wait
+is then 25 core cycles (7.8 link cycles), in which at most 8 beats arrive,
+which a depth of 12 also holds. Beats that find the hold buffer full wait in
+the RX FIFO, so its 8 entries add to the capacity, and ``rx_ready`` falls
+only when both are full. ``HOLD_DEPTH`` is 16, the planned depth. A harness
+of one partition at depth 12 kept ``rx_ready`` high with every lookup
+answered at the worst contention, also with a write completion ahead of
+every read (run record, Hold buffer sizing at first synthesis).
 
 Shortest full-rate frame
 ~~~~~~~~~~~~~~~~~~~~~~~~
