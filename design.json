@@ -144,7 +144,7 @@
       "+test=stop,stop_waiting",
       "+test=core_reset",
       "+test=link_reset",
-      "+test=errors,stopped_receive",
+      "+test=errors,stopped_receive,stopped_stray",
       "+test=apb_reset",
       "+test=silent",
       "+test=regs",

@@ -2279,6 +2279,138 @@ module weta_tgx_tb;
     expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after streams on the same ports");
   endtask
 
+  // STOPPED PORT, BEATS OUTSIDE ANY FRAME
+
+  int      port5_clock_edges = 0;   // rising edges at the partition's core clock pin
+  realtime port5_last_edge = 0.0;
+
+  always @(posedge dut.u_port5.clk_core) begin
+    port5_clock_edges++;
+    port5_last_edge = $realtime;
+  end
+
+  // Only INT_STATUS is read for 5 us, because any access to a register of port 5 holds its gate
+  // open. The gate's other terms fall within a few hundred ns of the last beat, so the last 2 us
+  // must show no edge at the partition's clock pin.
+  task automatic expect_port5_gate_closed(input string name);
+    localparam real QUIET_NS = 5000.0;
+    localparam real WINDOW_NS = 2000.0;
+    logic [31:0] status;
+    realtime     start_time;
+    realtime     window_start;
+    int          edges;
+    bit          wrong;
+
+    start_time = $realtime;
+    wrong = 0;
+    fork
+      begin
+        while ($realtime - start_time < QUIET_NS) begin
+          read_reg(REG_INT_STATUS, status);
+          if (status != 32'h0 && !wrong) begin
+            fail($sformatf("INT_STATUS %08h %0.0f ns after %s, expected 0", status, $realtime - start_time, name));
+            wrong = 1;
+          end
+        end
+      end
+      begin
+        #(QUIET_NS - WINDOW_NS);
+        window_start = $realtime;
+        edges = port5_clock_edges;
+        #(WINDOW_NS);
+        edges = port5_clock_edges - edges;
+      end
+    join
+    if (edges != 0)
+      fail($sformatf("port 5: %0d rising edges at u_port5.clk_core %0.0f to %0.0f ns after %s, the last at %0.1f ns",
+                     edges, window_start - start_time, window_start - start_time + WINDOW_NS, name,
+                     port5_last_edge));
+    if (irq !== 1'b0)
+      fail($sformatf("irq is %b after %s", irq, name));
+
+    expect_port(5, PORT_STATUS, 32'h0000_000C, 32'hFFFF_FFFF, $sformatf("STATUS, first read after %s", name));
+    check_counts(5);
+  endtask
+
+  // The core side must take the beats from its FIFO, so the gate has to open for them at least once.
+  task automatic offer_to_stopped(input response beats [$], input string name);
+    int edges;
+    edges = port5_clock_edges;
+    foreach (beats[k])
+      drives[5].injected.push_back(beats[k]);
+    wait_taken(5, 500.0, name);
+    #(100.0);
+    if (port5_clock_edges == edges)
+      fail($sformatf("port 5: no edge at u_port5.clk_core while %s was taken", name));
+    expect_port5_gate_closed(name);
+  endtask
+
+  task automatic test_stopped_stray();
+    response beats [$];
+    realtime deadline;
+    longint  base;
+    longint  answers;
+
+    bring_up();
+    write_reg(REG_INT_ENABLE, 32'hFFFF_FFFF);
+
+    // one beat after a program has ended
+    load_descriptor(5, 0, make_descriptor(40'h00_0056_0000, 1, OP_WRITE, 1'b0, 32'h5656_0000, 1, 0));
+    set_program(5, 0, 0, 1'b0);
+    run_program(5, 5000.0);
+    check_counts(5);
+    expect_port(5, PORT_STATUS, 32'h0000_000C, 32'hFFFF_FFFF, "STATUS after its program");
+    expect_reg(REG_INT_STATUS, int_done(5), 32'hFFFF_FFFF, "INT_STATUS after the program of port 5");
+    write_reg(REG_INT_STATUS, int_done(5));
+    beats.push_back(make_stray(1));
+    offer_to_stopped(beats, "one beat outside any frame");
+
+    // several beats, an eof among them but not on the last
+    beats.delete();
+    beats.push_back(make_stray(2));
+    beats[0].open_end = 0;
+    beats.push_back(make_stray(3));
+    offer_to_stopped(beats, "five beats outside any frame");
+
+    // Beats between frames while the program runs, and more right behind the last answer. The
+    // drive offers them in the link cycle in which the answer's eof beat transfers, so run is still
+    // set, and the answer is a 65-beat read to leave time to catch it in progress.
+    drives[5].hold = 1;
+    load_descriptor(5, 1, make_descriptor(40'h00_0057_0000, 1, OP_READ, 1'b0, 32'h5757_0000, 3, 1));
+    set_program(5, 1, 1, 1'b0);
+    base = drives[5].commands_seen;
+    answers = drives[5].answers_sent;
+    start_port(5);
+    wait_commands(5, base + 3, 3000.0);
+    drives[5].injected.push_back(make_stray(4));
+    wait_taken(5, 500.0, "four beats ahead of the answers");
+    drives[5].allow = 3;
+    deadline = $realtime + 3000.0;
+    while (!(drives[5].answers_sent == answers + 2 && drives[5].in_progress == 1) && $realtime < deadline)
+      #(4.0);
+    if (drives[5].answers_sent != answers + 2 || drives[5].in_progress != 1)
+      fail($sformatf("port 5 drive sent %0d answers and is not sending the last one",
+                     drives[5].answers_sent - answers));
+    drives[5].injected.push_back(make_stray(3));
+    wait_taken(5, 1000.0, "three beats behind the last answer");
+    drives[5].hold = 0;
+    wait_stopped(5, 5000.0);
+    check_idle(5);
+    check_counts(5);
+    expect_reg(REG_INT_STATUS, int_done(5), 32'hFFFF_FFFF, "INT_STATUS after a program with beats outside frames");
+    write_reg(REG_INT_STATUS, int_done(5));
+    expect_port5_gate_closed("a program with beats outside frames");
+
+    // port 5 runs normally afterwards
+    run_after_stop(5, 40'h00_0058_0000);
+    clear_counts(5);
+    start_streams(8'b0010_0000);
+    #(1000.0);
+    finish_streams(8'b0010_0000);
+    expect_tags_free(TAGS);
+    expect_reg(REG_INT_STATUS, 32'h0, 32'hFFFF_FFFF, "INT_STATUS after a stream on port 5");
+  endtask
+
   // RUN CONTROL
 
   task automatic configure();
@@ -2361,7 +2493,7 @@ module weta_tgx_tb;
     power_on_reset();
     foreach (tests[k])
       if (!(tests[k] inside {"workload", "start", "stop", "core_reset", "link_reset", "errors", "apb_reset", "silent",
-                             "regs", "resets", "stop_waiting", "stopped_receive"})) begin
+                             "regs", "resets", "stop_waiting", "stopped_receive", "stopped_stray"})) begin
         fail($sformatf("unknown test %s", tests[k]));
         finish_run();
       end
@@ -2497,6 +2629,17 @@ module weta_tgx_tb;
     if (index >= 0) begin
       wait (turn == index);
       test_stopped_receive();
+      next_test();
+    end
+  end
+
+  initial begin
+    int index;
+    wait (turn >= 0);
+    index = test_index("stopped_stray");
+    if (index >= 0) begin
+      wait (turn == index);
+      test_stopped_stray();
       next_test();
     end
   end
