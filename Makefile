@@ -76,7 +76,7 @@ $(PORT)/sums/legal.md5: FORCE $(PORT_RESULTS)/3_3_place_gp.odb
 $(PORT)/sums/cts.md5: FORCE $(PORT_RESULTS)/3_5_place_dp.odb
 	$(call stage_sum,CLOCK TREE,$(PORT_SETTINGS),$(PORT_RESULTS)/3_5_place_dp.odb $(PORT_RESULTS)/2_floorplan.sdc constraints/tgx_port.func.sdc $(CTS_TCL))
 $(PORT)/sums/grt.md5: FORCE $(PORT_RESULTS)/4_cts.odb
-	$(call stage_sum,ROUTING,$(PORT_SETTINGS),$(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc)
+	$(call stage_sum,ROUTING,$(PORT_SETTINGS),$(PORT_RESULTS)/4_cts.odb $(PORT_RESULTS)/4_cts.sdc flow/tgx_port/global_route.tcl)
 $(PORT)/sums/route.md5: FORCE $(PORT_RESULTS)/5_1_grt.odb
 	$(call stage_sum,ROUTING,$(PORT_SETTINGS),$(PORT_RESULTS)/5_1_grt.odb $(PORT_RESULTS)/5_1_grt.sdc)
 $(PORT)/sums/final.md5: FORCE $(PORT_RESULTS)/5_route.odb
@@ -197,7 +197,9 @@ $(PORT_RESULTS)/4_cts.odb: $(PORT)/sums/cts.md5
 	$(TIMED) $(PORT)/times/cts.txt $(ORFS_PORT_LATE) do-3_place do-3_place.sdc do-4_1_cts do-4_cts
 
 $(PORT_RESULTS)/5_1_grt.odb: $(PORT)/sums/grt.md5
-	$(TIMED) $(PORT)/times/grt.txt $(ORFS_PORT_LATE) do-5_1_grt
+	rm -f $@
+	$(TIMED) $(PORT)/times/grt.txt $(ORFS_PORT_LATE) run RUN_SCRIPT=$(CURDIR)/flow/tgx_port/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
+	test -f $@
 
 $(PORT_RESULTS)/5_route.odb: $(PORT)/sums/route.md5
 	$(TIMED) $(PORT)/times/route.txt $(ORFS_PORT_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
