@@ -28,7 +28,8 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
 
-repair_antennas -iterations $::env(MAX_REPAIR_ANTENNAS_ITER_GRT)
+# No antenna repair here: the kit has no diode cell, and the
+# route stage checks and repairs antennas after detailed routing.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
