@@ -1,7 +1,7 @@
 FLOW_HOME ?= /opt/orfs/flow
 export FLOW_HOME
 
-# Four threads for every stage, and eight for the top's detailed route, so
+# Four threads for every stage, and twelve for the top's detailed routes, so
 # that every run repeats exactly.
 NUM_CORES := 4
 # The platform sets DONT_USE_CELLS with '=', so only the command line can add
@@ -269,14 +269,14 @@ $(TOP_RESULTS)/5_1_grt.odb: $(TOP)/sums/grt.md5
 	$(TIMED) $(TOP)/times/grt.txt $(ORFS_TOP_LATE) run RUN_SCRIPT=$(CURDIR)/flow/weta_tgx/global_route.tcl RUN_LOG_NAME_STEM=5_1_grt
 	test -f $@
 
-# Detailed routing of the top takes eight threads, pinned like the rest.
+# Detailed routing of the top takes twelve threads, pinned like the rest.
 # The first route gives the clock ECO its routed arrivals, the ECO puts its
 # pads into the global-routed database, and a second route of that
 # database in a work area of its own gives the layout.
 # The first route of the top fell to 153 violations in 10 iterations and
 # then stayed between 150 and 245 until it was stopped in its 58th, so the
 # router stops after 20 and what is left stands in the DRC report.
-ROUTE_CORES := 8
+ROUTE_CORES := 12
 ROUTE_ITERATIONS := 20
 
 ORFS_TOP_ROUTE = $(ORFS_TOP_LATE) NUM_CORES=$(ROUTE_CORES) DETAILED_ROUTE_END_ITERATION=$(ROUTE_ITERATIONS)
