@@ -5,6 +5,23 @@ set dbu [$block getDbUnitsPerMicron]
 
 source $::env(TGX_BLOCK_DIR)/branches.tcl
 
+# APB CLOCK ROOT
+# The tree builder puts the apb tree's first buffer with the bridge, about
+# 140 um east of the clk_apb pin, and the port's own driver would take that
+# wire alone. A trunk buffer beside the pin drives it.
+set apb_port [$block findBTerm clk_apb]
+if {$apb_port eq "NULL"} {
+  error "no clk_apb port"
+}
+set apb_root [$apb_port getNet]
+set apb_box [$apb_port getBBox]
+set apb_x [expr {max([$apb_box xMin], [[$block getCoreArea] xMin]) / double($dbu) + 1.0}]
+set apb_y [expr {([$apb_box yMin] + [$apb_box yMax]) / 2.0 / $dbu}]
+insert_buffer -buffer_cell $::trunk_buffer -net [$apb_root getName] \
+  -load_pins [lmap iterm [$apb_root getITerms] {sta::find_pin [$iterm getName]}] \
+  -location [list $apb_x $apb_y] -buffer_name apb_root -net_name apb_root_out
+utl::report [format "apb clock root buffer at %.1f, %.1f um" $apb_x $apb_y]
+
 # TEST CONTROLS
 # Case analysis holds scan_en and test_mode constant in both modes, so repair
 # skips their nets: scan_en reached every scan flop's SE and test_mode eight
