@@ -36,6 +36,32 @@ unset_case_analysis [get_ports {scan_en test_mode}]
 # and 28 over the capacitance limit.
 repair_design -slew_margin 20 -cap_margin 20
 
+# CLOCKED REGISTERS
+# Every register's clock pin must be on a driven net once the tree is built.
+set unclocked {}
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || ![string match *DF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [$clock_pin getNet]
+  set driven 0
+  if {$net ne "NULL"} {
+    set driven [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driven 1
+      }
+    }
+  }
+  if {!$driven} {
+    lappend unclocked [$inst getName]
+  }
+}
+if {[llength $unclocked]} {
+  error "[llength $unclocked] registers without a clock after the tree: [lrange $unclocked 0 9]"
+}
+
 # PORT BUDGETS ON THE BUILT TREE
 # With the tree in place the port delays count from the registers' mean
 # clock arrival, so the constraints are read again.

@@ -5,10 +5,11 @@ set block [ord::get_db_block]
 # SYNCHRONIZERS
 # Placement can leave a synchronizer's first stage by the pin that feeds it,
 # far from the second stage, and the tree builder then serves it from the
-# second stage's leaf over a long wire. Each first stage is moved onto its
-# second stage (named q) before the tree is built, so that the two share a
-# leaf and the wire between them stays short. Legalization after the tree
-# builder places it beside.
+# second stage's leaf over a long wire. Each first stage is moved to abut
+# its second stage (named q) on its west side before the tree is built, so
+# that the two share a leaf and the wire between them stays short. The two
+# must not share a location: the tree builder then leaves one of the two
+# clock pins unconnected.
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -19,13 +20,14 @@ foreach inst [$block getInsts] {
   if {$second eq "NULL"} {
     error "no second stage for $name"
   }
-  $inst setLocation {*}[$second getLocation]
+  lassign [$second getLocation] second_x second_y
+  $inst setLocation [expr {$second_x - [[$inst getMaster] getWidth]}] $second_y
   incr moved
 }
 if {$moved == 0} {
   error "no synchronizer found"
 }
-utl::report "Moved $moved synchronizer first stages onto their second stages"
+utl::report "Moved $moved synchronizer first stages beside their second stages"
 
 # CONTEXT STORE CLOCK
 # The tree builder gives macros a tree of their own, clocked well ahead of
