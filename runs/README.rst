@@ -369,3 +369,23 @@ taps aside.
      - 206 (global route)
      - 0 router, 0 deck
      - 6,338
+   * - `stray_beat_build <stray_beat_build.rst>`_
+     - bd3b295
+     - partition
+     - run T, link side's frame flag mended, slew margin 20%, the global route stage's own script; whole sign-off run recorded (SIGNOFF PASS)
+     - +102.2
+     - 0
+     - +8.5 (FF), +27.6 (SS)
+     - 
+     - 0 router, 0 deck
+     - 3,809
+   * - `stray_beat_build <stray_beat_build.rst>`_
+     - 6d12e20
+     - top
+     - run T, synchronizer first stages moved onto their second stages, apb root buffer; first route, clock ECO (563 pads, target 832.0 ps), second route; not a valid layout (13 first stages left without a clock by the tree builder), sign-off stopped
+     - 
+     - 
+     - 
+     - 376 (global route)
+     - 0 router
+     - 

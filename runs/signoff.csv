@@ -1,18 +1,18 @@
 name,figure,value
 tgx_port,bench_link_beats_per_kcycle,1000
-tgx_port,cell_area_um2,3801.79
+tgx_port,cell_area_um2,3808.68
 tgx_port,core_area_um2,7117.37
 tgx_port,die_area_um2,7382.85
 tgx_port,excepted_endpoints,4952
 tgx_port,exceptions,16
-tgx_port,hold_slack_ns,0.003427
+tgx_port,hold_slack_ns,0.008535
 tgx_port,max_delays_ns,1.25
 tgx_port,period_ns,1.25
-tgx_port,power_mw,1.72075
-tgx_port,setup_slack_ns,0.093182
-tgx_port,synth_cells,23830
+tgx_port,power_mw,1.73126
+tgx_port,setup_slack_ns,0.102198
+tgx_port,synth_cells,23612
 tgx_port,timed_endpoints,19752
-tgx_port,wire_length_um,113009
+tgx_port,wire_length_um,115170
 weta_tgx,bench_link_beats_per_kcycle,1000
 weta_tgx,cell_area_um2,6338.07
 weta_tgx,core_area_um2,147670

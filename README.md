@@ -12,29 +12,30 @@ an 800 MHz core clock, 250 MHz link clocks and a 100 MHz APB clock.
 
 ![Top level as routed](runs/weta_tgx_routed.png)
 
-Run S is the current layout, and the block is **not signed off**. It was
-built from an empty build folder at commit `094a11f`, whose RTL withdraws a
-waiting tag request at a stop, checks the frames that reach a stopped
-port and gives the receive hold buffer its planned 16 entries. The steps
-of `make signoff` ran one by one with the threads pinned as the Makefile
-sets them, and the sign-off command judged both levels on the same RTL and
-flow with the bench's new tests ([run S](runs/stop_cancel_build.rst)).
-The partition gives SIGNOFF OPEN, with 26 checks passed and slew at FF on
-one net open. The top's whole run gives SIGNOFF FAIL on the clock pin
-slew of one apb pin, the one miss that was not yet listed in
-`signoff/pending` (it is now), with slack, electrical and the partition's
-level open. Routing, the DRC deck, LVS,
-static IR drop, equivalence, gate-level simulation, clock-domain
-crossings, mutants and coverage pass at both levels. Each miss is listed
-below with its best figure and what limits it, and stands in
+The block is **not signed off**. Its partition is signed off: run T built
+it at commit `ed2cb92`, whose link side leaves a stream between frames
+after a beat outside any frame, and the sign-off command gives SIGNOFF
+PASS on it at `bd3b295` ([run T](runs/stray_beat_build.rst)). The top on
+record is still run S, built at `094a11f` with run S's partition
+([run S](runs/stop_cancel_build.rst)), so the hand-off views and the top's
+figures below come from the RTL before that change. Its whole run gives
+SIGNOFF FAIL on the clock pin slew of one apb pin, with slack, electrical
+and the partition's level open. Run T's top routed without violations but
+left 13 synchronizer first stages without a clock, so it was not signed
+off; the flow now places those stages beside their second stages and
+refuses a register without a clock, and a top from the clock stage on at
+`1485e6d` had not finished when this was written. Routing, the DRC deck,
+LVS, static IR drop, equivalence, gate-level simulation, clock-domain
+crossings, mutants and coverage pass at both levels on record. Each miss
+is listed below with its best figure and what limits it, and stands in
 `signoff/pending`. The release bars (`signoff run signoff/NAME.toml
 --release`) have not been run, because items are open.
 
 Release 1.0 (commit `3738955`) is the first layout built by one `make
 signoff` from a clean checkout ([release build](runs/release_build.rst)).
-The RTL was frozen at `9a3bc99` and changed three times since, at
-`d74268b`, `72ce548` and `094a11f`, each with a sign-off run, a failing
-test or a design review as its reason. The die outline is fixed at
+The RTL was frozen at `9a3bc99` and changed four times since, at
+`d74268b`, `72ce548`, `094a11f` and `ed2cb92`, each with a sign-off run, a
+failing test or a design review as its reason. The die outline is fixed at
 677.376 x 220.32 um (149,239.5 um2) and the partition's at 74.304 x
 99.36 um, derived in the design plan (Floorplan, RTL freeze and die
 outline). The hand-off views are not kept in the repository; `make
@@ -42,46 +43,48 @@ handoff` rebuilds them from the layout.
 
 ## Targets and results
 
-Each figure comes from run S, the layout of `094a11f`, with `HOLD_DEPTH =
-16`. Timing, electrical and drop figures are sign-off's own, on the routed
-and extracted layouts. The clock figures come from the project's trunk
-report on the same layouts.
+The partition's figures come from run T, the layout of `ed2cb92`, and the
+top's from run S, the layout of `094a11f`, both with `HOLD_DEPTH = 16`.
+Timing, electrical and drop figures are sign-off's own, on the routed and
+extracted layouts. The clock figures come from the project's trunk report
+on run S's layouts.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup at SS, partition | 0 ps (1.25 ns period) | +93.2 ps (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Core clock, setup at SS, partition | 0 ps (1.25 ns period) | +102.2 ps (sign-off) | [run T](runs/stray_beat_build.rst) |
 | Core clock, setup at SS, top | 0 ps (1.25 ns period) | -105.4 ps on 81 endpoints (sign-off) | [run S](runs/stop_cancel_build.rst) |
-| Hold at SS, TT and FF, partition | 0 ps | +14.8, +8.0 and +3.4 ps (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Hold at SS, TT and FF, partition | 0 ps | +27.6, +17.3 and +8.5 ps (sign-off) | [run T](runs/stray_beat_build.rst) |
 | Hold at SS, TT and FF, top | 0 ps | -22.2, -55.1 and -89.8 ps (sign-off), 10, 125 and 390 endpoints | [run S](runs/stop_cancel_build.rst) |
-| Setup and hold, flat across the hierarchy | 0 ps | setup -105.4 ps at SS, hold -33.8, -55.1 and -89.8 ps at SS, TT and FF (func and shift) | `make flat-timing` |
-| Slew and load, partition | Liberty, 320 ps | 14 pins at 327.2 ps at FF, on one net; none at SS and TT | [run S](runs/stop_cancel_build.rst) |
+| Setup and hold, flat across the hierarchy | 0 ps | setup -105.4 ps at SS, hold -33.8, -55.1 and -89.8 ps at SS, TT and FF (func and shift) | `make flat-timing` on run S |
+| Slew and load, partition | Liberty, 320 ps | none over; worst 238.8 ps at SS, 229.1 ps at FF | [run T](runs/stray_beat_build.rst) |
 | Slew and load, top | Liberty, 320 ps | 1,703 pins over 320 ps and 13 over the load limit at SS | [run S](runs/stop_cancel_build.rst) |
 | Clock pin slew at TT, top | 60 ps | 93.0 ps on one pin of the apb tree, every other within | [run S](runs/stop_cancel_build.rst) |
 | Throughput, every port and direction | 1000 beats per 1000 link cycles | 1000 (`FIGURE link_beats_per_kcycle`) | bench run `test=workload`, in every sign-off run |
-| Partition size | about 24,000 cells | 21,622 logic cells, 26,399 placed (sign-off) | [run S](runs/stop_cancel_build.rst) |
+| Partition size | about 24,000 cells | 21,430 logic cells, 26,427 placed (sign-off) | [run T](runs/stray_beat_build.rst) |
 | Top size | about 16,000 cells | 29,073 logic cells, 45,318 placed and routed (sign-off); 202,049 logic cells over both levels | [run S](runs/stop_cancel_build.rst) |
-| Partition utilization | 58% | 53.9% routed, in the outline fixed at RTL freeze | floorplan check of the routed partition |
-| Channels between partitions | at most 12 um | 10.368 um (routed top) | floorplan check of the routed top |
-| Core insertion and skew, partitions included | 600 ps, 100 ps | 622.9 ps at SS (505.9 at TT, 439.5 at FF), skew 76.7, 88.6 and 95.9 ps at SS, TT and FF | `make trunk-report` |
-| Regional gate outputs, spread | 30 ps | 20.8 ps at SS, 19.1 ps at TT, 18.3 ps at FF | `make trunk-report` |
-| Link insertion and skew | 350 ps, 80 ps | at most 123.4 ps, skew at most 14.0 ps in every copy at SS | `make trunk-report` |
-| Static IR drop, partition | 0.5% | 0.033% on VDD, 0.030% on VSS (its pins as ideal supplies) | [run S](runs/stop_cancel_build.rst) |
-| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.45% on VDD and 1.20% on VSS (sign-off), summed 1.48% and 1.23% | `make ir-sum` |
-| Gated core flops | at least 85% | 86.06% on the routed layouts | `make check-gating` |
-| SLVT cells | at most 35% | 0.23% overall on the routed layouts | `make check-vt` |
+| Partition utilization | 58% | 54.0% routed, in the outline fixed at RTL freeze | floorplan check of run T's routed partition |
+| Channels between partitions | at most 12 um | 10.368 um (run S's routed top) | floorplan check of the routed top |
+| Core insertion and skew, partitions included | 600 ps, 100 ps | 622.9 ps at SS (505.9 at TT, 439.5 at FF), skew 76.7, 88.6 and 95.9 ps at SS, TT and FF | `make trunk-report` on run S |
+| Regional gate outputs, spread | 30 ps | 20.8 ps at SS, 19.1 ps at TT, 18.3 ps at FF | `make trunk-report` on run S |
+| Link insertion and skew | 350 ps, 80 ps | at most 123.4 ps, skew at most 14.0 ps in every copy at SS | `make trunk-report` on run S |
+| Static IR drop, partition | 0.5% | 0.034% on VDD, 0.038% on VSS (its pins as ideal supplies) | [run T](runs/stray_beat_build.rst) |
+| Static IR drop, top and summed | 1.5% top, 2% summed | top 1.45% on VDD and 1.20% on VSS (sign-off), summed 1.48% and 1.23% | `make ir-sum` on run S |
+| Gated core flops | at least 85% | 86.06% on run S's routed layouts | `make check-gating` |
+| SLVT cells | at most 35% | 0.23% overall on run S's routed layouts | `make check-vt` |
 | No control output unknown after each reset (Icarus, four-state) | 0 unknown | 0 of 18,158 samples | `make check-resets-x` |
-| Scan chains, shift simulation | every chain, every scan flop | partition: 2 chains, 4,761 of 4,761 flops; top: 18 chains, 45,784 of 45,784 (both routed) | `make scan-shift-port`, `make scan-shift-top` |
+| Scan chains, shift simulation | every chain, every scan flop | partition: 2 chains, 4,761 of 4,761 flops (run T); top: 18 chains, 45,784 of 45,784 (run S), both routed | `make scan-shift-port`, `make scan-shift-top` |
 | Mutants, top and partition | 26 of 30, 14 of 20 | 27 of 30 and 19 of 20 at each level | in every sign-off run and in CI |
 | Coverage, lines and branches | 90% | top 99.6% and 99.0%, partition 99.6% and 99.2% | in every sign-off run and in CI |
 
 Open items, each also in `signoff/pending` where the sign-off command
 judges it:
 
-- Partition slew: 14 pins at 327.2 ps against 320 ps at FF, all loads of
-  one placement buffer whose net spans 14 x 16 um (318.7 ps at SS). The
-  wire sets most of it, so a stronger driver does not reach the limit; the
-  net has to be split, by a routing ECO or a slew margin in the repair
-  after the tree with both levels rebuilt.
+- The top at the current RTL: run T's top was routed with the current
+  partition but lost 13 synchronizer first stages' clock pins in the tree
+  builder, so the block's layout on record is run S's, whose partitions
+  predate `ed2cb92` and whose partition missed its slew limit at FF by
+  7 ps on one net. The top's flow has been corrected and not yet run to
+  the end.
 - Top setup: -105.4 ps at SS on 81 endpoints (-3.49 ns in all), worst from
   port 0's lookup capture register into the context arbiter's tag register
   (run R: -120.4 ps). Two RTL steps and setup repair on global-route
@@ -99,11 +102,16 @@ judges it:
   within 30 ps at every corner. The clock ECO only adds delay, so it pads
   every branch up to the latest sink that no pad can move, the descriptor
   stores' (663.4 ps at the ECO's first route). Five trunk designs and the ECO are
-  recorded in `runs/`.
-- Top clock pin slew: one pin at 93.0 ps at TT against 60 ps, the first
-  stage of the apb reset synchronizer, which stands by its reset pin at the
-  west edge on a leaf whose buffer and other sinks lie about 115 um east.
-  Every other clock pin is within the limit.
+  recorded in `runs/`. In run T's first route the quarter net of
+  descriptor stores 2 and 3 spans 49 um and was routed 310.5 um, mostly on
+  M3 and M5, and the ECO's target rose to 832.0 ps; run S's final layout
+  has the same net at 137.4 um.
+- Top clock pin slew: one pin at 93.0 ps at TT against 60 ps in run S, the
+  first stage of the apb reset synchronizer, which stands by its reset pin
+  at the west edge on a leaf whose buffer and other sinks lie about 115 um
+  east. The flow now moves each synchronizer's first stage beside its
+  second and drives the apb root wire from a buffer beside the `clk_apb`
+  pin; no valid layout has been built with them yet.
 - Top electrical: 1,703 pins slew over 320 ps and 13 pins carry more than
   46.08 fF at SS, on routed wires longer than estimated, the worst load on
   the context store's read data copy for ports 0 to 3 (62.8 fF; run R:
@@ -123,6 +131,11 @@ judges it:
   the control mutant that loads the `TX_BEATS_HI` snapshot on every read
   instead of on the `TX_BEATS_LO` read, which shows only when the low word
   carries between the two reads. The bench reaches neither counter range.
+- The bench checks a stopped port's gate only through its closing term,
+  the link side's idle flag in `STATUS` (`test=stopped_stray`), since the
+  gate is not visible at the ports and sign-off refuses a bench that reaches
+  inside the design. A scratch copy that counted the partition's clock
+  edges was run by hand (run T), and is not part of the bench.
 - A port whose link clock stops while its link reset is released keeps its
   gate open, since its link side never reports idle (design review R8-1).
   The bench runs every link clock, so this is not tested.
@@ -214,7 +227,7 @@ SIGNOFF PASS.
 | Command | What it does |
 |---|---|
 | `make ci` | the landing checks (the test command, 8 to 12 minutes from a clean checkout on 15 cores): `signoff run signoff/NAME.toml --only lock,design,bench,coverage,mutants` at both levels, the partition's flow through placement, the floorplan checks, the scan shift simulation of the placed partition with its bad cases, and `signoff run signoff/NAME.toml --early` at both levels |
-| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (run S's steps took about six hours on 15 cores, 137 minutes of it in the top's two detailed routes; outside CI) |
+| `make signoff` | both levels from their sources to GDS, `signoff run` at each level, the hand-off views and the project's checks on the final layouts (run S's steps took about six hours on 15 cores, with the top's two detailed routes on 8 threads; run T's two top routes took 45 and 41 minutes on 12; outside CI) |
 | `make gds-port`, `make gds-top` | one level through routing, fill and GDS (the top builds the partition and its views first) |
 | `make place-port`, `make place-top` | synthesis, floorplan, power grid, scan flops and placement of one level |
 | `make report-port`, `make report-top` | placed cell counts, utilization, timing, congestion and a picture |
@@ -222,7 +235,7 @@ SIGNOFF PASS.
 | `make check-floorplan` | holds the placed levels to the floorplan and scan targets |
 | `make scan-shift-port`, `make scan-shift-top` | shift simulation through every chain of the final netlists (Verilator) |
 | `make flat-timing`, `make trunk-report`, `make ir-sum` | flat timing across the hierarchy, the core clock trunk report and the summed IR drop, from both levels' sign-off runs |
-| `make eco-port`, `make eco-top` | one repair round on a level's placed database, written to `build/LEVEL/eco/eco.odb`, outside `make signoff` and CI; `make eco-port` runs at `9c22f3b` on run S's placed partition (hold from +7.4 to +10.0 ps with estimated wires), and `make eco-top` was not run on run S |
+| `make eco-port`, `make eco-top` | one repair round on a level's placed database, written to `build/LEVEL/eco/eco.odb`, outside `make signoff` and CI; `make eco-port` runs at `bd3b295` on run T's placed partition (hold from +6.9 to +10.0 ps with estimated wires), and `make eco-top` runs at `bd3b295` on run T's placed top, where ideal clocks and estimated wires leave nothing to repair (setup +140.9 ps, hold +17.3 ps) |
 | `make check-own`, `make check-own-selftest`, `make scan-shift-selftest`, `make hierarchy-selftest`, `make check-floorplan-selftest` | the reset simulation in Icarus, the Vt mix and the gated flops, and the refusal of each check's bad case in `tests/cases/` |
 
 `build/` holds every database and report and is never committed. Each
