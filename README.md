@@ -112,6 +112,13 @@ judges it:
   east. The flow now moves each synchronizer's first stage beside its
   second and drives the apb root wire from a buffer beside the `clk_apb`
   pin; no valid layout has been built with them yet.
+- Clock slew beyond the register pins: sign-off's 60 ps clock pin check
+  reads the registers' clock pins. Read by hand with OpenROAD on run S's
+  final database and the flow's extraction at TT, the slew is also over
+  60 ps at the clock pins of descriptor stores 3 and 2 (174.7 and
+  139.6 ps, both on the quarter net above), the log store (117.4 ps) and
+  the inputs of two ungated column drivers (101.8 and 89.6 ps). Sign-off
+  does not read these pins, and they have not been worked on.
 - Top electrical: 1,703 pins slew over 320 ps and 13 pins carry more than
   46.08 fF at SS, on routed wires longer than estimated, the worst load on
   the context store's read data copy for ports 0 to 3 (62.8 fF; run R:
