@@ -148,9 +148,27 @@ had failed on the same 13 pins (``structure``: undriven; ``equiv``: 13 of
 ``crossings``). Its timing and electrical figures are not used anywhere.
 The first stage now abuts its second stage on its west side, and the
 clock step stops with an error when a register's clock pin is on no driven
-net (it names the 13 on this layout's tree). A new top from the clock
-stage on, at ``1485e6d``, was started and had not finished when this
-record was written.
+net (it names the 13 on this layout's tree).
+
+A second top from the clock stage on, at ``1485e6d``, routed with 0
+violations in both routes, and no register is left without a clock. Its
+clock ECO took 668.4 ps as its target, from the descriptor stores, and
+added 367 pads. It has not been signed off: only the project's floorplan
+check (all items pass, chains 16 and 17 clocked from their roots) and a
+reading by hand of every clock pin's slew at TT, with OpenROAD on the
+final database and the flow's extraction, were run on it::
+
+    SLEW 145.5 u_desc_ram3.u_macro/clk (desc_tree_quarter1_out)
+    SLEW 117.3 u_log_ram.u_macro/clk (eco_pad_log_2_out27900)
+    SLEW 113.1 clkbuf_0_clk_apb/A (apb_root_out20066)
+    PIN u_bridge.u_apb_reset_sync.stage1$_DFF_P_/CLK 16.3
+
+The reset synchronizer's first stage now reads 16.3 ps (run S: 93.0 ps).
+The apb tree's first buffer, though, takes 113.1 ps at its input from the
+new root buffer over about 195 um (run S: 57.9 ps over about 108 um from
+the port), so that wire needs a repeater. Sign-off's clock pin check reads
+register clock pins, which is why run S's record shows only the first
+stage.
 
 One more finding from this layout's first route stands for the next one.
 The clock ECO took 832.0 ps as its target, from descriptor store 3, and
@@ -165,6 +183,6 @@ final layout.
 Not run
 -------
 
-- Sign-off of a valid top at this RTL, the top's trunk report, flat timing
-  and the summed IR drop. The top on record stays run S.
+- Sign-off of the second top, its trunk report, flat timing, the summed IR
+  drop and its hand-off views. The top on record stays run S.
 - ``make signoff`` as one command.

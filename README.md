@@ -23,8 +23,9 @@ SIGNOFF FAIL on the clock pin slew of one apb pin, with slack, electrical
 and the partition's level open. Run T's top routed without violations but
 left 13 synchronizer first stages without a clock, so it was not signed
 off; the flow now places those stages beside their second stages and
-refuses a register without a clock, and a top from the clock stage on at
-`1485e6d` had not finished when this was written. Routing, the DRC deck,
+refuses a register without a clock. A second top from the clock stage on
+at `1485e6d` routed with every register clocked, and has not been signed
+off. Routing, the DRC deck,
 LVS, static IR drop, equivalence, gate-level simulation, clock-domain
 crossings, mutants and coverage pass at both levels on record. Each miss
 is listed below with its best figure and what limits it, and stands in
@@ -83,8 +84,8 @@ judges it:
   partition but lost 13 synchronizer first stages' clock pins in the tree
   builder, so the block's layout on record is run S's, whose partitions
   predate `ed2cb92` and whose partition missed its slew limit at FF by
-  7 ps on one net. The top's flow has been corrected and not yet run to
-  the end.
+  7 ps on one net. A second top at `1485e6d` is routed and not yet signed
+  off (run T).
 - Top setup: -105.4 ps at SS on 81 endpoints (-3.49 ns in all), worst from
   port 0's lookup capture register into the context arbiter's tag register
   (run R: -120.4 ps). Two RTL steps and setup repair on global-route
@@ -111,7 +112,10 @@ judges it:
   at the west edge on a leaf whose buffer and other sinks lie about 115 um
   east. The flow now moves each synchronizer's first stage beside its
   second and drives the apb root wire from a buffer beside the `clk_apb`
-  pin; no valid layout has been built with them yet.
+  pin. In run T's second top, not signed off, the first stage reads
+  16.3 ps at TT by hand, but the apb tree's first buffer takes 113.1 ps at
+  its input from that root buffer over about 195 um, so the wire needs a
+  repeater.
 - Clock slew beyond the register pins: sign-off's 60 ps clock pin check
   reads the registers' clock pins. Read by hand with OpenROAD on run S's
   final database and the flow's extraction at TT, the slew is also over
