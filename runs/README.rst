@@ -389,3 +389,13 @@ taps aside.
      - 376 (global route)
      - 0 router
      - 
+   * - `stray_beat_build <stray_beat_build.rst>`_
+     - 1485e6d
+     - top
+     - run T's second top, from the clock stage on with the first stages beside their second stages; every register clocked, first route, clock ECO (367 pads, target 668.4 ps), second route; floorplan check passes; not signed off
+     - 
+     - 
+     - 
+     - 262 (global route)
+     - 0 router
+     - 
