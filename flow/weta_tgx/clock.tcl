@@ -7,8 +7,10 @@ source $::env(TGX_BLOCK_DIR)/branches.tcl
 
 # APB CLOCK ROOT
 # The tree builder puts the apb tree's first buffer with the bridge, about
-# 140 um east of the clk_apb pin, and the port's own driver would take that
-# wire alone. A trunk buffer beside the pin drives it.
+# 190 um of wire from the clk_apb pin. A trunk buffer beside the pin drives
+# that wire with repeaters at most ::trunk_span apart, north along the west
+# edge and then east above the stores. One buffer over the whole wire gave
+# 113 ps of slew at the tree's first buffer at TT.
 set apb_port [$block findBTerm clk_apb]
 if {$apb_port eq "NULL"} {
   error "no clk_apb port"
@@ -21,6 +23,34 @@ insert_buffer -buffer_cell $::trunk_buffer -net [$apb_root getName] \
   -load_pins [lmap iterm [$apb_root getITerms] {sta::find_pin [$iterm getName]}] \
   -location [list $apb_x $apb_y] -buffer_name apb_root -net_name apb_root_out
 utl::report [format "apb clock root buffer at %.1f, %.1f um" $apb_x $apb_y]
+
+set apb_net [[[[lindex [$apb_root getITerms] 0] getInst] findITerm Y] getNet]
+set apb_loads [loads_of $apb_net {}]
+set far_x 0.0
+set far_y 0.0
+foreach iterm $apb_loads {
+  lassign [[$iterm getInst] getLocation] x y
+  set far_x [expr {$far_x + $x / double($dbu) / [llength $apb_loads]}]
+  set far_y [expr {$far_y + $y / double($dbu) / [llength $apb_loads]}]
+}
+set rise [expr {abs($far_y - $apb_y)}]
+set length [expr {$rise + abs($far_x - $apb_x)}]
+set count [expr {int(ceil($length / $::trunk_span)) - 1}]
+for {set index 1} {$index <= $count} {incr index} {
+  set along [expr {$length * $index / ($count + 1)}]
+  if {$along <= $rise} {
+    set x $apb_x
+    set y [expr {$apb_y + ($far_y > $apb_y ? $along : -$along)}]
+  } else {
+    set x [expr {$apb_x + ($far_x > $apb_x ? 1 : -1) * ($along - $rise)}]
+    set y $far_y
+  }
+  insert_buffer -buffer_cell $::trunk_buffer -net [$apb_net getName] \
+    -load_pins [lmap iterm [loads_of $apb_net {}] {sta::find_pin [$iterm getName]}] \
+    -location [list $x $y] -buffer_name apb_root_repeater$index -net_name apb_root_repeater${index}_out
+  set apb_net [[lindex $apb_loads 0] getNet]
+  utl::report [format "apb clock root repeater %d at %.1f, %.1f um" $index $x $y]
+}
 
 # TEST CONTROLS
 # Case analysis holds scan_en and test_mode constant in both modes, so repair

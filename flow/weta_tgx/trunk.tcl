@@ -223,9 +223,11 @@ foreach iterm $ungated_loads {
 # DESCRIPTOR STORES
 # A balanced tree of its own from the descriptor gate's buffer, along the
 # band above the SRAMs: one buffer at the centre, two halves and four
-# quarters, each quarter driving the clock pins of two neighbouring stores.
-# The tree builder puts macros on a tree of their own that chains buffers
-# across the width and reached a 550 ps slew at the outer stores.
+# quarters, each quarter feeding a leaf buffer above each of its two stores'
+# clock pins. The tree builder puts macros on a tree of their own that
+# chains buffers across the width and reached a 550 ps slew at the outer
+# stores. A quarter that drove both pins itself was routed 128 um for 49 um
+# of span, partly on M2, and gave store 3's pin 145 ps of slew at TT.
 set desc_net [output_of [$block findInst gate_buffer_desc]]
 set store_pins {}
 foreach iterm [$desc_net getITerms] {
@@ -260,10 +262,32 @@ foreach half {0 1} {
   foreach quarter [list [expr {2 * $half}] [expr {2 * $half + 1}]] {
     set quarter_buffer [split_net [output_of $half_buffer] {} $trunk_cell desc_tree_quarter$quarter [lindex $quarter_x $quarter] $store_row]
     foreach store [list [expr {2 * $quarter}] [expr {2 * $quarter + 1}]] {
-      [dict get $store_pins $store] connect [output_of $quarter_buffer]
+      set pin [dict get $store_pins $store]
+      set leaf [split_net [output_of $quarter_buffer] {} $trunk_cell desc_tree_leaf$store [pin_x $pin] $store_row]
+      $pin connect [output_of $leaf]
     }
   }
 }
+
+# LOG STORE
+# The log gate stands under port 4, about 55 um from the log store's clock
+# pin, and its pads drive from there. A leaf buffer above the pin keeps the
+# SRAM's load off that wire, where the last pad gave the pin 117 ps of slew
+# at TT.
+set log_net [output_of [$block findInst gate_buffer_log]]
+set log_pins {}
+foreach iterm [$log_net getITerms] {
+  if {![$iterm isOutputSignal]} {
+    lappend log_pins $iterm
+  }
+}
+if {[llength $log_pins] != 1 || ![string match u_log_ram* [[[lindex $log_pins 0] getInst] getName]]} {
+  error "the log gate drives [llength $log_pins] pins, not the log store's clock alone"
+}
+set log_pin [lindex $log_pins 0]
+$log_pin disconnect
+set log_leaf [split_net $log_net {} $trunk_cell log_tree_leaf [pin_x $log_pin] $store_row]
+$log_pin connect [output_of $log_leaf]
 
 # RETURN REGISTERS
 # The registers on each port's gate, listed here and placed in the band
