@@ -6,10 +6,17 @@ set block [ord::get_db_block]
 # Placement can leave a synchronizer's first stage by the pin that feeds it,
 # far from the second stage, and the tree builder then serves it from the
 # second stage's leaf over a long wire. Each first stage is moved to abut
-# its second stage (named q) on its west side before the tree is built, so
-# that the two share a leaf and the wire between them stays short. The two
-# must not share a location: the tree builder then leaves one of the two
-# clock pins unconnected.
+# its second stage (named q) before the tree is built, so that the two
+# share a leaf and the wire between them stays short. No two registers may
+# share a location: the tree builder then leaves one of the two clock pins
+# unconnected. A first stage therefore goes to the nearest spot along the
+# row, west or east, where no register stands.
+set taken {}
+foreach inst [$block getInsts] {
+  if {[$inst findITerm CLK] ne "NULL"} {
+    dict set taken [join [$inst getLocation] ,] 1
+  }
+}
 set moved 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -21,7 +28,25 @@ foreach inst [$block getInsts] {
     error "no second stage for $name"
   }
   lassign [$second getLocation] second_x second_y
-  $inst setLocation [expr {$second_x - [[$inst getMaster] getWidth]}] $second_y
+  set width [[$inst getMaster] getWidth]
+  foreach step {1 2 3 4} {
+    set spot {}
+    foreach x [list [expr {$second_x - $step * $width}] [expr {$second_x + [[$second getMaster] getWidth] + ($step - 1) * $width}]] {
+      if {![dict exists $taken $x,$second_y]} {
+        set spot $x
+        break
+      }
+    }
+    if {$spot ne {}} {
+      break
+    }
+  }
+  if {$spot eq {}} {
+    error "no free spot beside $name's second stage"
+  }
+  dict unset taken [join [$inst getLocation] ,]
+  $inst setLocation $spot $second_y
+  dict set taken $spot,$second_y 1
   incr moved
 }
 if {$moved == 0} {
