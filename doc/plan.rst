@@ -771,17 +771,24 @@ placer leaves room for it:
   port 4's, on the same two quarter buffers;
 - the descriptor stores have a tree of their own from their gate's buffer,
   along the row above the SRAMs (a centre buffer, two halves behind a
-  repeater each and four quarters, each quarter driving two neighbouring
-  stores), fed by a ``BUFx12f`` beside the gate's buffer, because the tree
+  repeater each, four quarters, and a leaf buffer above each store's clock
+  pin), fed by a ``BUFx12f`` beside the gate's buffer, because the tree
   builder chained buffers across the width and left the outer stores with
-  550 ps of slew;
+  550 ps of slew. A quarter that drove two store pins itself was routed
+  128 um for 49 um of span and gave its far pin 145 ps of slew at TT;
+- the log store's clock pin also has a leaf buffer above it, so that the
+  gate's pads drive the 55 um from the gate to it without the SRAM's load;
 - the ungated top takes its own branch from the pin's buffer, rooted just
   above the keep-out, and the tree builder grows its tree and the trees of
   the ports' return registers, but never touches the trunk;
 - each port's 260 return registers are placed in rows under their
   partition and fixed, so that the port gate's tree stays local;
 - the context store's clock pin is taken off the ungated net before the tree
-  is built and hung on the nearest leaf buffer of the ungated tree.
+  is built and hung on the nearest leaf buffer of the ungated tree;
+- the apb tree's first buffer stands with the bridge, about 190 um of wire
+  from the ``clk_apb`` pin, so a ``BUFx12f`` beside the pin drives that wire
+  with repeaters at most 90 um apart. One buffer over the whole wire gave
+  113 ps of slew at TT.
 
 After the trees are built, every branch is padded to the slowest one with a
 chain of identical ``BUFx4`` buffers at its root, one at a time until the
@@ -803,9 +810,15 @@ latest sink would be last with no pads at all sets the target, since no
 pad can make it earlier. Every other branch gets pads added or taken off
 at its loads' end, so that its latest sink lands as close before the
 target as a whole pad allows, and then every leaf buffer whose sinks still
-land a pad's delay or more early gets pads of its own in front of it. The
-new pads are legalized with every other cell fixed, and the router routes
-only the nets that changed.
+land a pad's delay or more early gets pads of its own in front of it.
+
+The same extraction drives a repair of slew and capacitance. The detailed
+router takes some nets in the band under the partitions three to four
+times their span, which neither placement's nor global route's estimate
+shows, so the repair reads the first route's parasitics and buffers the
+nets that were really stretched. The new buffers and pads go into the
+global-routed database, legalized with every other cell fixed, and the
+whole block is routed a second time.
 
 Link clocks go from their north pins straight into their partition, with at
 most 350 ps of insertion and 80 ps of skew inside it.
