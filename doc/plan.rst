@@ -810,15 +810,9 @@ latest sink would be last with no pads at all sets the target, since no
 pad can make it earlier. Every other branch gets pads added or taken off
 at its loads' end, so that its latest sink lands as close before the
 target as a whole pad allows, and then every leaf buffer whose sinks still
-land a pad's delay or more early gets pads of its own in front of it.
-
-The same extraction drives a repair of slew and capacitance. The detailed
-router takes some nets in the band under the partitions three to four
-times their span, which neither placement's nor global route's estimate
-shows, so the repair reads the first route's parasitics and buffers the
-nets that were really stretched. The new buffers and pads go into the
-global-routed database, legalized with every other cell fixed, and the
-whole block is routed a second time.
+land a pad's delay or more early gets pads of its own in front of it. The
+pads go into the global-routed database, legalized with every other cell
+fixed, and the whole block is routed a second time.
 
 Link clocks go from their north pins straight into their partition, with at
 most 350 ps of insertion and 80 ps of skew inside it.

@@ -15,10 +15,10 @@ set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
-# The extraction stays for the slew repair in the apply step.
-set spef [file join $::env(RESULTS_DIR) 5_2_route_first.spef]
+set spef [file join $::env(RESULTS_DIR) clock_eco.spef]
 write_spef $spef
 read_spef $spef
+file delete $spef
 report_worst_slack -max
 report_worst_slack -min
 

@@ -27,41 +27,14 @@ proc add_pads {load_names count name beside} {
   }
 }
 
-set masters {}
-foreach inst [$block getInsts] {
-  dict set masters [$inst getName] [[$inst getMaster] getName]
-}
-global_route -start_incremental
-
-# SLEW ON THE ROUTED WIRES
-# The detailed router takes some nets in the band under the partitions
-# three to four times their span, which neither placement's nor global
-# route's estimate foresees: run T's second top routed 1,833 pins over the
-# slew limit at SS, up to 1.0 ns. This repair reads the first route's
-# extraction, so it buffers the nets that the router really stretched, and
-# the second route routes the new buffers.
-read_spef [file join $::env(RESULTS_DIR) 5_2_route_first.spef]
-repair_design -slew_margin 10 -cap_margin 10
-
 # PADS
+global_route -start_incremental
 source [file join $::env(RESULTS_DIR) clock_eco_pads.tcl]
 
-# Only the new buffers, the pads and the cells that the repair resized move
-# to legal sites. A fixed cell (a return register) that the repair resized
-# leaves its place for this step only.
+# Only the new pads move to legal sites.
 set fixed {}
-set resized {}
 foreach inst [$block getInsts] {
-  set name [$inst getName]
-  if {![dict exists $masters $name]} {
-    continue
-  }
-  if {[dict get $masters $name] ne [[$inst getMaster] getName]} {
-    if {[$inst getPlacementStatus] eq "FIRM"} {
-      $inst setPlacementStatus PLACED
-      lappend resized $inst
-    }
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  if {![string match eco_pad_* [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend fixed $inst
   }
@@ -70,10 +43,7 @@ detailed_placement
 foreach inst $fixed {
   $inst setPlacementStatus PLACED
 }
-foreach inst $resized {
-  $inst setPlacementStatus FIRM
-}
-check_placement -verbose
+check_placement
 global_route -end_incremental -allow_congestion
 
 file mkdir $::env(TGX_SECOND_ROUTE)
