@@ -392,10 +392,30 @@ taps aside.
    * - `stray_beat_build <stray_beat_build.rst>`_
      - 1485e6d
      - top
-     - run T's second top, from the clock stage on with the first stages beside their second stages; every register clocked, first route, clock ECO (367 pads, target 668.4 ps), second route; floorplan check passes; not signed off
-     - 
-     - 
-     - 
+     - run T's second top, from the clock stage on with the first stages beside their second stages; every register clocked, first route, clock ECO (367 pads, target 668.4 ps), second route; whole sign-off run at ``7f090c6`` (SIGNOFF FAIL only on the clocks row, which matched nothing; slack and electrical open, 1,833 pins over the slew limit)
+     - -86.3
+     - -3,040
+     - -43.3 (FF), -20.3 (SS)
      - 262 (global route)
      - 0 router
      - 
+   * - `store_leaf_build <store_leaf_build.rst>`_
+     - aa5f822
+     - top
+     - run U's first route with a repair of slew and capacitance on its extraction (949 buffers) before the second route; the second route started at 63,520 violations and was stopped in its third iteration, and the repair dropped
+     - 
+     - 
+     - 
+     - 377 (global route)
+     - 26,098 router (stopped)
+     - 
+   * - `store_leaf_build <store_leaf_build.rst>`_
+     - e582a6b
+     - top
+     - run U, from placement with a leaf buffer above every store's clock pin and repeaters on the apb root wire; first route, clock ECO (368 pads, target 639.4 ps), second route; whole sign-off run recorded at ``8c75949`` (SIGNOFF OPEN on slack and electrical; clock pins within 60 ps; trunk report 601.1 ps insertion at SS)
+     - -102.1
+     - -1,126
+     - -45.3 (FF), -15.2 (SS)
+     - 377 (global route)
+     - 0 router, 0 deck
+     - 6,305
