@@ -47,45 +47,49 @@ of the top (design plan, Regional clock gates and the trunk). Over every
 core flop and SRAM clock pin, insertion from the pin is limited to 600 ps
 and skew to 100 ps, and the ten gate outputs to 30 ps of spread.
 
-The routed top misses only the insertion limit at SS, and it meets all three
-limits at TT (insertion 505.9 ps) and at FF. The core clock trunk report of
-run S (``make trunk-report``) gives, in func mode and the same in shift:
+The routed top misses only the insertion limit at SS, by 1.1 ps, and it
+meets all three limits at TT (insertion 474.9 ps) and at FF. The core clock
+trunk report of run U (``make trunk-report``) gives, in func mode and the
+same in shift:
 
 ===================================  ==============  ===================  ===================
 Figure                               Limit           SS                   FF
 ===================================  ==============  ===================  ===================
-insertion, latest sink               600 ps          622.9 ps, estimate   439.5 ps, estimate
-skew over every sink                 100 ps          76.7 ps, estimate    95.9 ps, estimate
-spread of the gate outputs           30 ps           20.8 ps              18.3 ps
-spread of the gate inputs            20 ps (budget)  17.8 ps              16.7 ps
-partition sinks, mean of each copy                   583.2 to 601.1 ps    365.3 to 374.4 ps
-of which the partition's own tree                    165.5 ps             99.2 ps
-skew inside each copy                                26.0 to 41.3 ps      19.7 to 25.8 ps
+insertion, latest sink               600 ps          601.1 ps, estimate   403.5 ps, estimate
+skew over every sink                 100 ps          54.8 ps, estimate    62.0 ps, estimate
+spread of the gate outputs           30 ps           28.2 ps              22.0 ps
+spread of the gate inputs            20 ps (budget)  25.2 ps              20.3 ps
+partition sinks, mean of each copy                   561.1 to 582.2 ps    352.6 to 367.7 ps
+of which the partition's own tree                    169.2 ps             102.6 ps
+skew inside each copy                                32.0 to 47.2 ps      25.6 to 34.8 ps
 ===================================  ==============  ===================  ===================
 
 The partition's share is its tree's mean arrival from its own pin, as its
-timing view records it. The latest sinks are the descriptor stores' SRAM
-clock pins, loaded as the SRAM's typical-only view gives them, which makes
-insertion and skew estimates. Most of the skew is the ungated top's own tree,
-whose sinks span 546.1 to 619.8 ps at SS. The context store's clock pin,
-hung on a leaf of that tree, lands at 594.8 ps, and each partition's 260
-return registers at the top lie within 4.4 to 27.7 ps of each other, and
-their mean is 3.4 to 24.1 ps behind the mean of the partition's own
+timing view records it. The latest sinks are in partition 2 (601.1 ps)
+and at descriptor store 2's SRAM clock pin (600.5 ps), the SRAM loaded as
+its typical-only view gives it, which makes insertion and skew estimates.
+The gates of the trunk quarter that carries ports 2 and 3 and the
+descriptor gate land up to 25 ps after the others at SS. The ungated top's
+sinks span 546.4 to 598.4 ps at SS. The context store's clock pin, hung on
+a leaf of that tree, lands at 582.1 ps, and each partition's 260 return
+registers at the top lie within 4.1 to 10.6 ps of each other, their mean
+between 2.0 ps ahead of and 31.5 ps behind the mean of the partition's own
 sinks.
 
 Each ``p<N>_link_clk`` (250 MHz, 100 MHz in shift) enters at the centre of
 its partition and goes straight into the port's own link tree there, with
 limits of 350 ps insertion and 80 ps skew. The partition's timing view
-gives a mean arrival of 108.3 ps at SS, and the trunk report of run S
-reads at most 123.4 ps of insertion and 14.0 ps of skew at SS in every
+gives a mean arrival of 115.4 ps at SS, and the trunk report of run U
+reads at most 135.9 ps of insertion and 15.9 ps of skew at SS in every
 copy, both within the limits.
 
 ``clk_apb`` (100 MHz) enters on the west edge and clocks the 98 flops of the
 apb domain. It has no insertion or skew limit, and its ports are timed from
-the mean arrival at its registers. In run S its 87 port registers lie
-within 24.0 ps of their mean arrival at SS, and one clock pin, at the first
-stage of the apb reset synchronizer, has 93.0 ps of slew at TT against the
-60 ps limit. At global route the tree spread by 113 ps (top route run).
+the mean arrival at its registers. A buffer beside the pin and two
+repeaters carry it about 190 um to the tree's first buffer at the bridge.
+In run U every clock pin of the apb tree is within the 60 ps slew limit at
+TT (the reset synchronizer's first stage 15.0 ps, the tree's first buffer
+30.1 ps, read with the flow's extraction).
 
 Boundary conditions
 -------------------
@@ -140,8 +144,8 @@ Test
 
 Chain k runs from ``scan_in[k]`` to ``scan_out[k]`` and stays in one clock
 domain, with no lockup latch. The shift simulation of the routed netlists
-(``make scan-shift-top`` and ``make scan-shift-port``, run S) passes
-all 18 chains, 45,784 scan flops, each on exactly one chain.
+(``make scan-shift-top`` on run U and ``make scan-shift-port`` on run T)
+passes all 18 chains, 45,784 scan flops, each on exactly one chain.
 
 ==============  =========================================  ======
 Chain           Clock                                      Flops
@@ -180,10 +184,11 @@ must be analysed again.
 
 The 2% static drop limit is shared as 1.5% at the top and 0.5% inside each
 partition, with each SRAM counted at 1.5 mW, a budget value rather than a
-measured one. Sign-off of run S gives 1.45% on VDD and 1.20% on VSS at
-the top and 0.033% and 0.030% in the partition, on its pins with ideal
-supplies, so both levels sum to 1.48% and 1.23% (``make ir-sum``). The top
-draws 47.0 mW at TT in the bench's workload run, 32.4 mW of it in the
+measured one. Sign-off of run U gives 1.37% on VDD and 1.14% on VSS at
+the top, and that of run T 0.034% and 0.038% in the partition, on its pins
+with ideal supplies, so both levels sum to 1.41% and 1.18% (``make
+ir-sum``). The top draws 46.5 mW at TT in the bench's workload run, 32.5 mW
+of it in the
 macros, which are the eight partitions at 1.7 mW each and the ten SRAMs by
 their typical-only view and their 1.5 mW budget.
 Dynamic drop has not been analysed.
@@ -194,9 +199,10 @@ Hand-off views
 ``make handoff`` writes the views into ``build/handoff`` from the routed
 top. Each Liberty gives the insertion from each clock pin as clock tree
 arcs, and the chip adds its own latency up to the pin. The current views
-come from the layout of run S. They are not kept in the repository, and
-``make handoff`` rebuilds both levels and writes them, which took about
-five hours in run S on 15 cores.
+come from the layout of run U. They are not kept in the repository, and
+``make handoff`` rebuilds both levels and writes them. In run U the top
+took 2.3 hours from placement to GDS on 15 cores, two detailed routes of
+50 and 43 minutes on 12 threads among them.
 
 ===========  ================================================  ==================================================
 View         Files                                             Contents
@@ -211,7 +217,7 @@ constraints  ``weta_tgx.func.sdc``, ``weta_tgx.shift.sdc``     the block's own, 
 ===========  ================================================  ==================================================
 
 The views describe a block that is not signed off. Its setup misses by
-105.4 ps at SS and its hold by 89.8 ps at FF (run S). The SRAM
+102.1 ps at SS and its hold by 45.3 ps at FF (run U). The SRAM
 (``fakeram_256x128``) has one timing view in the kit, typical at 0.7 V and
 25 C. Every corner uses it, with its cell delays derated by 10% each way.
 Every figure at SS or FF with an SRAM on its path is therefore an estimate,
@@ -260,7 +266,7 @@ Sign-off counts from the register nearest the mean and the rewrite from the
 mean itself, so the two differ by that register's offset from the mean.
 
 The table gives the mean arrival at the block's registers in func mode, in
-ns, from run S's layout, which the hand-off views come from. The link
+ns, from run U's layout, which the hand-off views come from. The link
 clocks clock no register of the top, since their flops are in the
 partitions, so ``at_mean_arrival`` returns ``-clock linkN`` alone and their
 delays count from the clock edge at the port.
@@ -268,8 +274,8 @@ delays count from the clock edge at the port.
 =======  ======  ======  ======
 Clock    SS      TT      FF
 =======  ======  ======  ======
-core     0.6035  0.4615  0.3795
-apb      0.1645  0.1197  0.0948
+core     0.5813  0.4438  0.3645
+apb      0.1577  0.1209  0.0995
 link0    0.0000  0.0000  0.0000
 link1    0.0000  0.0000  0.0000
 link2    0.0000  0.0000  0.0000
@@ -304,6 +310,10 @@ measured.
 Runs
 ----
 
+- run U: "Run U: the top with leaf buffers at the stores and repeaters on
+  the apb root", commit ``e582a6b``
+- run T: "Run T: both levels rebuilt with the link side's frame flag
+  mended", commit ``ed2cb92`` (the partition on record)
 - run S: "Run S: both levels rebuilt with the stop cancel and a 16-entry
   hold buffer", commit ``094a11f``
 - release build: "Release build from a clean checkout", commit ``172551e``
