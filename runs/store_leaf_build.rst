@@ -35,21 +35,23 @@ Slew repair on the first route, dropped
 ---------------------------------------
 
 Run T's second top has 1,833 pins over the 320 ps slew limit at SS in
-sign-off. The worst nets are short in span and were routed three to four
-times longer by the detailed router, in the band under the partitions (for
+sign-off. The worst nets span about 90 um and were routed three to four
+times as long by the detailed router, in the band under the partitions (for
 example 94 um of span routed 380 um, most of it on M5 to M7). We tried a
 repair of slew and capacitance in the clock ECO's apply step, reading the
 first route's extraction (``aa5f822``). On run U's first route it found
 1,440 nets to repair and put 949 buffers into the global-routed database.
-The second detailed route then started far worse than the first and did not
-recover::
+The second detailed route then started far worse than the first and stayed
+far behind it::
 
     first route   iterations 0, 1, 2:  26,803   5,258   3,814 violations
     second route  iterations 0, 1:     63,520  28,253 (26,098 at 80% of iteration 2)
 
 The run was stopped in its third iteration and the change reverted
-(``d607b56``). The second route was then made from the same first route
-with pads only, as the Makefile's route recipe does at ``e582a6b``.
+(``d607b56``). The route recipe's remaining steps at ``e582a6b`` (the
+apply step with pads only, the second route, fill) were then run by hand
+on a copy of the same first route, with the recipe's commands and thread
+count, and ``make gds-top`` took the result from there.
 
 Route
 -----
@@ -97,7 +99,7 @@ two layouts, and the slew misses stayed at the same count, because the
 layouts differ only in the clock tree and in where placement put the cells
 around it.
 
-.. list-table:: Top, run U against run T's second top (both signed off this session)
+.. list-table:: Top, run U against run T's second top (each judged in one whole run)
    :header-rows: 1
 
    * - Figure
