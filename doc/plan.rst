@@ -803,9 +803,9 @@ these wires the resistance of a minimum-width wire, so the routed delays
 that sign-off reads for the trunk do not improve with the width.
 
 The clock step pads on placement's estimates, which differ from the
-routed arrivals by 40 to 75 ps and not evenly by branch. Detailed routing
-therefore ends with a clock ECO in the router's own session. It extracts
-the routed layout and reads every sink's arrival at SS. The branch whose
+routed arrivals by 40 to 75 ps and not evenly by branch. The block is
+therefore routed once for a clock ECO, which extracts that first route and
+reads every sink's arrival at SS. The branch whose
 latest sink would be last with no pads at all sets the target, since no
 pad can make it earlier. Every other branch gets pads added or taken off
 at its loads' end, so that its latest sink lands as close before the
